@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each fault below was shown with a failing
+case. A second set of cases (rows 16 to 19) was found later by reading the
+plan. The fix is in ``plan.rst`` and ``interface.rst``. The last column names
+the testbench run (``+test=NAME``) or flow step that covers the row. Whether
+each has passed is recorded in ``runs/`` and in the README's results table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The four quads of one read were mapped one a cycle after a pacing
+       decision per character, so a gap or parity slot inside a read stretched
+       the read-to-write latency to 14 or 15 cycles and made it vary.
+     - serious
+     - One decision admits a group of four character times. Parity and
+       single characters fall only between groups. The de-interleave is
+       wiring in the read-register cycle, and RS runs beside the encoder. The
+       fourth quad is written 9 cycles after the read.
+     - latency script on RTL and routed netlist (``make latency``), and
+       ``threshold`` (frequent holds)
+   * - 2
+     - Every cycle wrote a gap or data character, 1.0625 G characters a
+       second into FIFOs drained at 555.6 M, which overflowed them in about
+       67 cycles.
+     - serious
+     - A third outcome, no character, at or above THRESHOLD.
+     - ``threshold`` at 18 and 31, UNDERFLOW and LANE_OVERFLOW read clear
+   * - 3
+     - Overflow was judged against the slowest link, so a link 200 words
+       ahead overwrote unread words while the read side lagged by the
+       pacing backlog.
+     - serious
+     - Each buffer is judged against its own read pointer. The tolerated
+       skew is 1,024 pixels less the backlog.
+     - ``skew_lead0``, ``skew_lead3`` (160 words, delivered), ``skew_over``
+       (200 words, flagged and recovered)
+   * - 4
+     - HDMI sends 4:2:0 one line at a time, but line 2n+1 cannot wait in a
+       1,024-pixel buffer while line 2n is sent.
+     - serious
+     - None within the fixed buffer size. Line pairs are sent as quads in
+       column order, and the sink must accept that order.
+     - scoreboard order check in every run; ``integration.rst`` lists it as
+       open for the sink
+   * - 5
+     - Registers behind a clock gate closed at reset missed the synchronous
+       reset, so the in-flight count could power up above the threshold and
+       video never started.
+     - serious
+     - clock_gate ORs the domain's reset into the enable.
+     - four-state simulation with the link disabled through reset
+       (``make xcheck``), ``resets_alone``
+   * - 6
+     - A scan link that changes domain through its lockup latch was an
+       unconstrained core_clk to sdi_clk path in func mode.
+     - serious
+     - Each domain-changing scan link is bounded as a crossing in a second
+       functional SDC read after stitching.
+     - sign-off constrained and crossings checks after stitching (scan
+       stitching not built yet)
+   * - 7
+     - In shift mode all four trees run on test_clk, so each functional
+       crossing missed hold by the trees' insertion difference. The flow also
+       saw no edge through clock gates with scan_en held at 1.
+     - serious
+     - The flow repairs with scan_en and test_mode free. shift.sdc excludes
+       functional crossings from hold, because scan_en deselects D.
+     - sign-off slack in shift mode at FF, hold-buffer share script
+   * - 8
+     - A reassembly macro turned by 90 degrees leaves its M4 pins without
+       access under its M1 to M4 blockage.
+     - serious
+     - Macros stay upright in two facing pairs that share 20 um channels.
+     - floorplan check (macro orientation), global and detailed routing
+   * - 9
+     - A 50 ps macro clock lead at FF grows to 85 ps at SS and breaks the
+       80 ps skew budget.
+     - serious
+     - A lead of about 20 ps at FF inside the budget, plus one or two delay
+       cells per macro input.
+     - skew and insertion script, hold-buffer share script (clock tree not
+       built yet)
+   * - 10
+     - One feed point per bump read 2.7% static drop at this power density.
+     - serious
+     - Several points per bump across the pad on wide M9 straps.
+     - sign-off ir check (routing not reached yet)
+   * - 11
+     - The link load was given as 89% during active video. It is 109% at
+       one quad per character time.
+     - minor
+     - Figures corrected and the skew split sized from the backlog.
+     - ``plan.rst`` derivation, reference model ``rates``, ``skew_lead0``
+   * - 12
+     - A bank could go active with packets from two commits back, writes
+       after a commit landed in the committed bank, and with no video the
+       commit never completed.
+     - minor
+     - COMMIT_PENDING, writes refused while pending, an immediate swap
+       while no video arrives, whole-slot writes.
+     - ``packets``
+   * - 13
+     - The throughput figure equalled 2,376 exactly and fell below it with
+       any start-up time in the window.
+     - minor
+     - Counted from the first input position to the last, with every pixel
+       delivered, and sdi_clk up to 1% fast in the workload.
+     - ``workload`` (FIGURE raster_mpix_s)
+   * - 14
+     - A reset line-number register made the first mid-line word after a
+       reset a line start, misaligning the first line pair.
+     - minor
+     - A line start counts only once two line numbers seen since the reset
+       differ.
+     - ``resets_alone`` (reset in mid-line)
+   * - 15
+     - A ring frame that began before the synchronized release lost its head
+       and its tail could be taken as a frame for this node.
+     - minor
+     - The node ignores its input until ring_rx_valid has been low once
+       after the release.
+     - ``resets_min`` (frames around the release)
+   * - 16
+     - Four lane FIFOs with their own synchronizers can resolve a flush
+       release in different cycles, leaving one lane a character ahead for
+       good.
+     - serious
+     - One FIFO control (pointers, flush, synchronizers) for four 18-bit
+       storage arrays.
+     - lane-alignment check of the sink in every run, ``resets_alone``
+       (frl_rst_n alone)
+   * - 17
+     - Rewriting one InfoFrame slot and committing brought back stale or
+       undefined contents in every other slot.
+     - serious
+     - After each swap the new active bank is copied into the shadow, and
+       the commit stays pending until the copy ends.
+     - ``packets`` (one slot updated, others checked)
+   * - 18
+     - A core reset alone lost the configuration while the ring still read
+       it back as set, and a toggle handshake could repeat a commit.
+     - serious
+     - Configuration crosses on a loop that resends it every round, both
+       ends of every ring channel are reset when either side is, a command
+       in flight is dropped and never repeated, and no packet is sent after a
+       core reset until the next commit.
+     - ``resets_alone`` (core_rst_n alone), ``packets``
+   * - 19
+     - In a scan capture cycle D is selected, so with all four trees on one
+       test clock a crossing can capture a value that changed in the same
+       cycle, although both modes sign off clean.
+     - serious
+     - Capture pulses only one clock port at a time while the other three
+       are held low. Shift still drives all four. This is a requirement on
+       the chip's clock controller and the test patterns.
+     - ``integration.rst`` (not testable in the block, open)

@@ -1,0 +1,548 @@
+frl_bridge specification
+========================
+
+frl_bridge turns four 12G-SDI links into one HDMI 2.1 fixed-rate link. The
+quad SDI receiver to the west delivers an 8K picture as four 4K sub-images in
+two-sample interleave. The block aligns the links by line number, rebuilds each
+8K line pair, averages the chroma of the pair to 4:2:0, and sends the result as
+18-bit characters with Reed-Solomon parity on four lanes to the HDMI transmit
+PHY to the east. A register ring on the north edge configures the block and
+loads the packets (InfoFrames) that it sends once a frame.
+
+The block is one flat level, ``frl_bridge``, in ASAP7 with a 1.0625 GHz core
+clock, about 50,000 placed instances and six SRAM macros. Port and register
+details are in ``interface.rst``; this document explains how the block works
+and derives its sizes and budgets.
+
+Clocks and domains
+------------------
+
+The four functional clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period in the SDC
+     - Registers
+   * - core_clk
+     - 1.0625 GHz
+     - 941.176 ps
+     - ingress FIFO read sides, deskew, reassembly buffers, raster, packer,
+       staging, lane FIFO write side, core ends of the ring channels
+   * - sdi_clk
+     - 148.5 or 148.35 MHz
+     - 6734 ps
+     - SDI port registers, ingress FIFO write sides
+   * - frl_clk
+     - 277.78 MHz
+     - 3600 ps
+     - lane FIFO read side, egress registers
+   * - ring_clk
+     - 50 MHz
+     - 20000 ps
+     - ring node, register file, ring ends of the ring channels
+   * - test_clk
+     - 100 MHz, shift only
+     - 10000 ps
+     - every register, driven into all four clock ports
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Each
+crossing between functional clocks is bounded by the period of the faster
+clock (941 ps for every crossing that touches core_clk) and is excluded from
+hold.
+
+The design has two sign-off modes. In ``func`` mode scan_en and test_mode are
+0. In ``shift`` mode both are 1 and test_clk clocks every register. The layout
+flow repairs with the functional constraints and scan_en and test_mode left
+free, so that it also repairs the scan paths behind the clock gates.
+
+Data path
+---------
+
+Ingress
+~~~~~~~
+
+Each link delivers one 92-bit word per sdi_clk cycle in which its valid is
+high: ``{line[11:0], pixel3, pixel2, pixel1, pixel0}``, each pixel
+``{C[9:0], Y[9:0]}``. Valid is high for the 960 active words of each 4K line
+and low in blanking. A sub-image line carries 3840 pixels, so 1,100 word times
+at 148.5 MHz make one line, of which 140 are blanking.
+
+The port registers sample data and valid on every sdi_clk edge. A valid word is
+written into the link's ingress FIFO (8 words of 92 bits, Gray pointers, flop
+storage), which core_clk empties at up to one word per cycle. The line number
+travels with the pixels.
+
+Two-sample interleave
+~~~~~~~~~~~~~~~~~~~~~
+
+The 8K picture (7680 x 4320) is split into column pairs of two adjacent
+samples. Sub-image line n of links 0 and 1 comes from 8K line 2n, and of links
+2 and 3 from line 2n+1. Links 0 and 2 carry the even column pairs (columns 4p
+and 4p+1), links 1 and 3 the odd ones (columns 4p+2 and 4p+3). Within a pair
+the first sample carries Cb and the second Cr, both sited at the first sample.
+
+Word k of a link therefore holds two column pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word k, pixel
+     - Link 0 (line 2n)
+     - Link 1 (line 2n)
+     - Link 2 (line 2n+1)
+     - Link 3 (line 2n+1)
+   * - pixel0, pixel1
+     - columns 8k, 8k+1
+     - 8k+2, 8k+3
+     - 8k, 8k+1
+     - 8k+2, 8k+3
+   * - pixel2, pixel3
+     - 8k+4, 8k+5
+     - 8k+6, 8k+7
+     - 8k+4, 8k+5
+     - 8k+6, 8k+7
+
+Reading word k from all four links gives the 16 pixels of columns 8k to 8k+7
+on both lines of the pair.
+
+Deskew
+~~~~~~
+
+Deskew writes each link's words into that link's reassembly buffer, a 256-word
+circular buffer in one fakeram_256x128 macro (u_rb0 to u_rb3). Pixels occupy
+bits [79:0] of a buffer word, in the order of the SDI word, and bits [127:80]
+are written as 0. The line number is not stored.
+
+Line starts are found from the line number. A word starts a line when its line
+number differs from that of the previous valid word of the same link. After a
+reset, a flush or the link enable, the first word only sets the reference, so
+a line start counts only once two line numbers seen since then differ. Words
+before the first counted line start are discarded.
+
+Each link has a line-start table of four entries, each holding the line number
+and the buffer address of the line's first word. The raster sends one line
+pair at a time. A line pair n is released when the oldest entry of all four
+tables is valid and carries line number n. If the oldest entries are all valid
+but differ, each link whose table holds a second entry drops its oldest one.
+This discards a line that a link lost or numbered wrongly and sets
+LINE_ERROR. A released line pair is read for exactly LINE_WORDS words per
+link (960 after reset). If a link reaches the address of its next line start
+before LINE_WORDS words, the line was short. The line pair then ends early and
+LINE_ERROR is set.
+
+A buffer overflows when a write would make 257 words in use, counted from the
+link's own read pointer. The read pointer is the raster's current address while
+a line pair is read, else the address of the oldest table entry, else the
+write address. The overflowing word is dropped, OVERFLOW[n] is set, the newest
+table entry is removed if it is not released yet, and the link discards words
+until its next line start. The judgement uses each buffer's own read pointer,
+never the slowest link, because the read side lags the slowest link by the
+pacing backlog.
+
+The macros are single-port. A read of all four buffers takes one cycle and
+happens at most once every four cycles, so a pending write waits at most one
+cycle. Reads never wait.
+
+Raster
+~~~~~~
+
+The raster reads word k of all four buffers in the same cycle, registers the
+read data beside the macros, and forms four 2x2 quads, one for each column
+pair, in column order. A quad holds four luma samples and one Cb and one Cr,
+each the rounded mean of the two lines: ``(a + b + 1) >> 1``.
+
+.. list-table:: Quad layout (60 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Source for quad 0 of a read (quads 1 to 3 alike)
+   * - [9:0]
+     - Y00
+     - link 0 pixel0 Y (line 2n, column 8k)
+   * - [19:10]
+     - Y01
+     - link 0 pixel1 Y (line 2n, column 8k+1)
+   * - [29:20]
+     - Y10
+     - link 2 pixel0 Y (line 2n+1, column 8k)
+   * - [39:30]
+     - Y11
+     - link 2 pixel1 Y (line 2n+1, column 8k+1)
+   * - [49:40]
+     - Cb
+     - mean of link 0 pixel0 C and link 2 pixel0 C
+   * - [59:50]
+     - Cr
+     - mean of link 0 pixel1 C and link 2 pixel1 C
+
+Quad 1 takes pixel0 and pixel1 of links 1 and 3, quad 2 pixel2 and pixel3 of
+links 0 and 2, and quad 3 pixel2 and pixel3 of links 1 and 3. A line pair is
+960 reads, 3840 quads.
+
+Note that HDMI sends 4:2:0 one line at a time, but line 2n+1 cannot wait in
+1,024 pixels of buffer while the 7,680 pixels of line 2n are sent. The block
+therefore sends each line pair as quads in column order, and the sink must
+accept that order (see ``integration.rst``).
+
+Characters and lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Every character time the packer sends one 18-bit character on each of the four
+lanes. A character is a 2-bit type in bits [17:16] and a 16-bit payload in
+bits [15:0], which is scrambled. The same kind of character goes on all four
+lanes in one character time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Kind
+     - Payload before scrambling
+   * - 01
+     - video or parity
+     - a quad's 16 bits for the lane, or two parity symbols
+   * - 10
+     - packet
+     - 16 bits of the packet being sent
+   * - 11
+     - control
+     - gap 0x0000, line start ``{4'h1, line[11:0]}``, frame start
+       ``{4'h2, line[11:0]}``
+   * - 00
+     - idle
+     - never sent in a block; an idle lane word is 36 bits of 0
+
+A video character time carries one quad: lane l takes bits [16l+15:16l] of
+``{4'b0, quad}``. A packet of 256 bits takes four character times: in packet
+character i, lane l takes bits [64i+16l+15:64i+16l] of the slot.
+
+Characters are grouped per lane into Reed-Solomon blocks of 255 character
+times: 251 payload characters (positions 0 to 250) and four parity characters
+(251 to 254). Each lane runs two interleaved RS(255,251) codewords over
+GF(2^8), primitive polynomial x^8+x^4+x^3+x^2+1 (0x11D), generator
+x^4+15x^3+54x^2+120x+64. Codeword A takes payload bits [7:0] and codeword B
+bits [15:8] of every payload character, before scrambling. The encoder is
+systematic. With feedback ``f = d ^ r3`` for each data symbol d, the remainder
+updates as ``r3 = r2 ^ 15f``, ``r2 = r1 ^ 54f``, ``r1 = r0 ^ 120f``,
+``r0 = 64f``. Parity character j (position 251+j) carries ``{B.r3, A.r3}`` and
+the remainder then shifts one place (``r3 = r2``, ``r2 = r1``, ``r1 = r0``,
+``r0 = 0``).
+
+The scrambler is an additive 16-bit sequence per lane. Its state S is
+``16'hFFFF``, ``16'hEEEE``, ``16'hDDDD`` or ``16'hCCCC`` for lanes 0 to 3 at
+position 0 of every block. The character at a position is sent as
+``{type, payload ^ S}``, and S then advances by 16 steps of
+``S = {S[14:0], S[15] ^ S[4] ^ S[3] ^ S[2]}``. Parity and control characters
+are scrambled too.
+
+Slot schedule and pacing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer decides once per core cycle, at the head of its pipeline, whether a
+character time starts and of which kind. The lane level is the number of
+characters issued into the lane FIFO minus the FIFO read pointer as
+synchronized into core_clk, so it counts the characters in flight in the
+pipeline as well. It is held in a register and compared with the THRESHOLD
+register.
+
+Inside a data group the three characters after the first need no decision.
+Otherwise, in priority order:
+
+#. At a level of THRESHOLD or more, no character.
+#. At positions 251 to 254, a parity character.
+#. If a line start or frame start marker is owed, the marker.
+#. At positions 0 to 247 with the next read's data ready in all four buffers:
+   a data group if the level is 28 or less (room for four characters), else
+   no character.
+#. A packet character if one is ready, else a gap character.
+
+A data group is four consecutive character times, quads 0 to 3 of one buffer
+read. Groups start only at positions 0 to 247, so parity and single characters
+never split one. With video continuously ready a block holds 62 groups and
+three single characters (251 = 62 x 4 + 3).
+
+After a line pair is released, its marker (frame start for the first line pair
+of a frame, else line start) is sent before its first group. A frame starts
+with the first line pair released after a reset, a flush or the link enable,
+and with every line pair whose number is not greater than that of the line
+pair before it.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Every stage after the decision has a fixed depth, and the buffers are read
+only for an admitted group, so each datum reaches the lane FIFO a fixed number
+of cycles after its buffer read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle
+     - Stage
+   * - -1
+     - pacing decision, registered
+   * - 0
+     - buffer read (address and enable sampled by the macros at the end of
+       the cycle)
+   * - 1
+     - read data registered beside the macros, de-interleaved by wiring
+   * - 2
+     - chroma mean, four quads registered
+   * - 3
+     - quad-to-character mapping (quads 0 to 3 in cycles 3 to 6)
+   * - 4
+     - slot merge (video, packet, control, parity)
+   * - 5
+     - RS update and parity insertion, scrambling and type
+   * - 6
+     - lane FIFO write of quad 0 (quad 3 in cycle 9)
+
+The latency from the clock edge at which the macros sample a group read to the
+edge at which the lane FIFO stores that group's fourth character is 9 core
+cycles, against the requirement of 10.
+
+The RS remainder update is a loop that pipelining cannot remove. It is one
+constant multiply by each generator coefficient and an XOR per symbol per
+cycle, about six gate levels, well inside 941 ps.
+
+PIXELS_PER_CYCLE, the top-level sizing parameter, is 4, one quad per cycle.
+The quad mapping supports no other value, so the RTL stops elaboration for any
+other. Synthesis at 4 gives the cell count recorded in the runs table.
+
+Lane FIFO and egress
+~~~~~~~~~~~~~~~~~~~~
+
+The four lanes share one asynchronous FIFO control: one write pointer, one
+read pointer, one flush and one set of synchronizers, with four 18-bit
+storage arrays of 32 characters. The lanes therefore always present the same
+character time, whatever the synchronizers resolve. The packer writes one
+character per lane per core cycle. frl_egress reads two characters per lane in
+each frl_clk cycle and registers them on the lane ports, the first character in
+bits [17:0]. The write pointer counts characters and the read pointer counts
+pairs, both in Gray code.
+
+Egress starts reading once two characters are available after a flush. If
+fewer than two are available after that, it sends idle words (36 bits of 0)
+and sets UNDERFLOW. Before the first read it sends idle words without a flag.
+
+Throughput
+~~~~~~~~~~
+
+The raster carries four links of four pixels at 148.5 MHz, 2,376 Mpixel/s of
+active and blanking positions. The core moves one quad (four pixels) per
+cycle, 4,250 Mpixel/s. The link bounds the rate during active video. Each lane
+drains 555.6 M characters a second (two per frl_clk cycle), of which at most
+248 of 255 carry video, so the link carries 540.3 M quads, 2,161 Mpixel/s, or
+135.1 M reads a second against 148.5 M words a second per link. During the
+6.465 us of an active line the read side falls behind the slowest link by
+960 x (1 - 135.1 / 148.5) = 87 words (348 pixels). It catches up in 0.65 us of
+the 0.943 us blanking, so the link carries video for 96% of each line.
+
+Buffer split and skew
+~~~~~~~~~~~~~~~~~~~~~
+
+A buffer holds 256 words. The leading link's buffer is fullest at the end of
+that link's own active line. A link that leads the slowest one by S words has
+then written its whole line, while the raster has read about 0.91 x (960 - S)
+words of the pair, so the buffer holds about 87 + 0.91 x S words. The words
+still in the ingress path are not in the buffer. The tolerated skew between the
+earliest and the latest link is 160 words (640 pixels) in either direction,
+with a peak of 234 words in use. The reference model puts the largest skew
+without overflow at 184 words. A skew of 200 words overflows the leading
+link's buffer in every line.
+
+SDI-to-FRL delay
+~~~~~~~~~~~~~~~~
+
+A line pair is released as soon as the last link has begun it, because the
+backlog of the line pair before has drained in blanking. Its marker then
+waits behind the characters in the lane FIFO, about THRESHOLD characters, and
+its first group follows. The delay from the first word of the latest link to
+the marker on the lane ports therefore varies only with the block position and
+the FIFO level, a few characters from line to line. The requirement allows
+plus or minus 4 frl_clk cycles (8 characters) over five consecutive lines. No
+start margin is needed, so all 1,024 pixels minus the backlog serve skew.
+
+THRESHOLD
+~~~~~~~~~
+
+The level overstates the FIFO content by the characters in flight (up to 7)
+and by the read pointer's synchronization delay (about one frl_clk cycle and
+two core cycles, 4 characters). Egress needs 2 characters plus what arrives in
+the write pointer's two-stage synchronization (4 characters). THRESHOLD must
+therefore be 18 or more to avoid underflow. The reference model, which does
+not take both worst cases at once, finds 11 enough. The room check for a
+group binds only at 30 and 31. The reset value is 20.
+
+Staging and packets
+-------------------
+
+The staging macros u_stage0 and u_stage1 (fakeram7_64x256 behind sram_64x256)
+form a double buffer of 64 packet slots of 256 bits. One bank is active and
+read by the packet reader, the other is the shadow, which the ring writes
+whole slots into. No macro ever has two users in one cycle.
+
+A commit marks the shadow to become active. The banks swap at the next frame
+start, or within one cycle if no video has arrived for 65,536 core cycles.
+After the swap the new active bank is copied into the new shadow slot by slot,
+in cycles when the packet reader does not read it, so that slots that are not
+rewritten keep their contents. The commit stays pending until the copy ends,
+about 70 cycles. While a commit is pending, slot writes are refused and set
+WRITE_REFUSED, and a second commit is ignored.
+
+At every frame start the packet reader sends slots 0 to PKT_COUNT - 1 of the
+active bank, in order, in single character times. A packet in progress at a
+frame start is finished first. After a core reset no packet is sent until the
+first commit, because the banks' contents are no longer known to match.
+
+Register ring
+-------------
+
+The ring carries frames of exactly four bytes on consecutive ring_clk cycles
+with ring_rx_valid high: node address, command, register address, data. Every
+byte leaves on ring_tx five ring_clk cycles after it arrived. A well-formed
+frame addressed to this node with a read or write command accesses the
+register file and leaves with the acknowledge bit set, a read with its data
+byte replaced by the register's value. Every other frame passes unchanged. A
+frame addressed to this node but malformed sets MALFORMED. The formats are in
+``interface.rst``.
+
+Configuration reaches core_clk over a handshake loop that sends the whole
+configuration again each round, so that the core's copy follows the register
+file within 16 ring_clk cycles, also after a reset of either side. Commands
+(slot write, commit, clearing status bits) cross on a second handshake, one at
+a time, and status returns on a third loop like the first.
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset port and a synchronizer that
+releases it on two edges of the domain's clock. The end of a reset is that
+synchronized release. test_mode bypasses the synchronizers so that the ports
+control the resets in test.
+
+Every crossing is flushed on both sides when either side is reset. Each side
+sees the other's reset through a two-stage synchronizer. A reset must
+therefore last long enough for every domain that it flushes to see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Flushes
+     - Minimum length
+   * - sdi_rst_n
+     - port registers
+     - the four ingress FIFOs. Deskew abandons each link's unreleased line and
+       waits for two differing line numbers
+     - 21 ns (3 sdi_clk cycles)
+   * - core_rst_n
+     - deskew, raster, packer, staging control (bank 0 active, no packets
+       until a commit), core ends of the ring channels
+     - ingress FIFOs, lane FIFO, ring channels. The ring resends the
+       configuration. A command in flight is dropped, never repeated
+     - 60 ns (3 ring_clk cycles)
+   * - frl_rst_n
+     - egress
+     - lane FIFO. The packer restarts its stream at block position 0 and the
+       line pair being sent is abandoned
+     - 11 ns (3 frl_clk cycles)
+   * - ring_rst_n
+     - ring node and register file (link disabled)
+     - ring channels. The core takes the reset configuration within
+       16 ring_clk cycles after the release
+     - 60 ns (3 ring_clk cycles)
+
+No port accepts a transfer while the logic behind it is in reset or flushed.
+SDI words are dropped while sdi_clk or core_clk logic is in reset. The ring
+node ignores ring_rx until ring_rx_valid has been low for one cycle after its
+release, so a frame cut by the release is never taken for a new one. The lane
+ports send idle words while the egress or the lane FIFO is in reset.
+
+Clearing LINK_EN acts like a core reset of the stream: the packer clock stops,
+the lane FIFO is flushed, deskew discards its input, and the next enable
+starts a new stream at block position 0.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long axis west to east, so that data
+crosses it once. At the starting utilization of 52% (standard cells and macros
+over the core) the core is about 250 x 125 um. The runs table records the
+outline from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (x, um)
+     - Contents
+   * - 0 to 35
+     - SDI pins (link 0 north to link 3 south), sdi_clk, port registers,
+       ingress FIFOs
+   * - 35 to 145
+     - reassembly stack, upright and centred: u_rb0 (MY, pins east),
+       channel A (20 um), u_rb2 (R0, pins west), u_rb1 (MY, pins east) back to
+       back with it, channel B (20 um), u_rb3 (R0, pins west)
+   * - 145 to 170
+     - raster merge and packer head, ring pins north, core_clk and scan pins
+       south
+   * - 170 to 205
+     - u_stage0 flush north and u_stage1 flush south (R0, pins west), the
+       character mapping, RS and encoders between them
+   * - 205 to 250
+     - lane FIFO, egress, frl_clk, FRL pins (lane 0 north to lane 3 south)
+
+The macros stay upright. Their pins are small squares on M4 along one long
+edge under a blockage of M1 to M4, so a rotated macro would leave its pins
+without access. Channel A holds the write and read registers of links 0 and 2
+and half of the raster, channel B those of links 1 and 3. Signals route on M1
+to M7. The power grid has M1 and M2 followpins, M5 and M6 straps, and a mesh
+on M8 and M9 with the supply pins on M9.
+
+Clock, hold and scan
+--------------------
+
+Hold dominates this block. The macros' clock pins are hung on the register
+tree to arrive about 20 ps before the registers that drive their inputs at FF,
+inside the 80 ps skew budget, and their 55 ps hold is met with one or two delay
+cells per macro input (about 2% of cell area). Scan links take about 4% and
+the SDI inputs, which have a 0 ps minimum input delay, under 1%. The estimate
+of 6 to 7% stays under the 8% hold-buffer budget. Crossings are excluded from
+hold in both modes.
+
+Every register but the reset synchronizer stages is a scan flop, in 16 balanced
+chains stitched by placement. A chain changes domain only through a lockup
+latch and never ends on a synchronizer's first stage. Clock gates gate the
+packer and the staging registers, with their test enable on scan_en.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - setup
+     - SS, 0.63 V, 100 C, both modes
+   * - hold
+     - SS, TT and FF, both modes, 8 ps uncertainty
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - clock skew and insertion
+     - within 80 ps and under 350 ps in each domain
+   * - SLVT
+     - at most 32% of instances
+   * - IR drop
+     - 2% per rail, 3 mW per macro
+   * - read to lane FIFO write
+     - at most 10 core cycles (9 by design)
+   * - SDI-to-FRL delay
+     - constant within plus or minus 4 frl_clk cycles over five lines
+
+Figures that rest on the fakeram's typical-only model are estimates.
