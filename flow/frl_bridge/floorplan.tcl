@@ -1,0 +1,129 @@
+# frl_bridge floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+
+# Measure the netlist with every flop already in its scan version
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![scan_exempt $inst]} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size a 2:1 die for 52 % starting utilization
+# The core sits 2.16 um (8 rows, 40 sites) inside the die, so its corners lie
+# on the row, site and M4 track grids at once. The die height h solves
+# (2h - 2m)(h - 2m) = core area for that margin m. The core height is then
+# rounded to two rows, which keeps the utilization within 0.3 points.
+set utilization 0.52
+set margin 2.16
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_target))) / 4}]
+set core_height [format %.3f [expr {round(($die_height - 2 * $margin) / 0.54) * 0.54}]]
+set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
+set die_width [format %.3f [expr {2 * $die_height}]]
+set core_width [format %.3f [expr {$die_width - 2 * $margin}]]
+puts [format "cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f %%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make the rows and tracks
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source [kit_file openRoad make_tracks.tcl]
+
+# Scale the bands of a 250 um core
+set scale [expr {$core_width / 250.0}]
+set core_left $margin
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+proc band {x} {
+  return [expr {$::core_left + $::scale * $x}]
+}
+proc snap {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-6) * $step}]]
+}
+
+# Place the reassembly stack
+# Macro corners go on the 48 nm M4 track pitch vertically, because the pins
+# are 24 nm squares on M4 that have to meet tracks.
+set buffer_width 16.72
+set buffer_height 84.0
+set channel 20.0
+set stack_width [expr {4 * $buffer_width + 2 * $channel}]
+set stack_left [snap [expr {([band 35] + [band 145] - $stack_width) / 2}] 0.054]
+set stack_bottom [snap [expr {$core_bottom + ($core_height - $buffer_height) / 2}] 0.048]
+set stack {
+  u_rb0 MY 0
+  u_rb2 R0 1
+  u_rb1 MY 2
+  u_rb3 R0 3
+}
+foreach {tag orient slot} $stack {
+  set x [expr {$stack_left + $slot * $buffer_width + ($slot + 1) / 2 * $channel}]
+  set macro [find_macros fakeram_256x128 $tag]
+  if {[llength $macro] != 1} {
+    error "expected one fakeram_256x128 under $tag, found [llength $macro]"
+  }
+  place_macro -macro_name [$macro getName] -location [list $x $stack_bottom] -orientation $orient -exact
+}
+
+# Place the staging pair flush with the north and south core edges
+set stage_width 33.25
+set stage_height 46.8
+set stage_left [snap [expr {([band 170] + [band 205] - $stage_width) / 2}] 0.054]
+foreach {tag y} [list u_stage0 [snap [expr {$core_top - $stage_height}] 0.048] u_stage1 $core_bottom] {
+  set macro [find_macros fakeram7_64x256 $tag]
+  if {[llength $macro] != 1} {
+    error "expected one fakeram7_64x256 under $tag, found [llength $macro]"
+  }
+  place_macro -macro_name [$macro getName] -location [list $stage_left $y] -orientation R0 -exact
+}
+
+# Fix the macros
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Cut rows and add taps
+# Row pieces under 14 um are dropped, because the tap cells do not fit the
+# 30 um rule there and short rows only trap cells.
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -distance 24 -halo_width_x 2.0 -halo_width_y 1.08 -row_min_width 14
+
+# Assign pins to their edges
+set core_middle [expr {$core_bottom + $core_height / 2}]
+set link_span [expr {($core_height / 2 - 2) / 2}]
+foreach {link first} [list 0 [expr {$core_top - $link_span}] 1 [expr {$core_middle + 2}] \
+                           2 [expr {$core_middle - 2 - $link_span}] 3 $core_bottom] {
+  set range [format "%.2f-%.2f" $first [expr {$first + $link_span}]]
+  set_io_pin_constraint -region left:$range -pin_names [get_ports sdi_rx${link}_*]
+  set_io_pin_constraint -region right:$range -pin_names [get_ports frl_tx${link}_*]
+}
+set clock_range [format "%.2f-%.2f" [expr {$core_middle - 2}] [expr {$core_middle + 2}]]
+set_io_pin_constraint -region left:$clock_range -pin_names [get_ports {sdi_clk sdi_rst_n}]
+set_io_pin_constraint -region right:$clock_range -pin_names [get_ports {frl_clk frl_rst_n}]
+set head_range [format "%.2f-%.2f" [band 145] [band 170]]
+set_io_pin_constraint -region top:$head_range -pin_names [get_ports {ring_*}]
+set_io_pin_constraint -region bottom:$head_range \
+  -pin_names [get_ports {core_clk core_rst_n test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers M4 -ver_layers M5
+
+# Swap in scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+write_stage 1_floorplan
+report_stage 1_floorplan
