@@ -1,0 +1,128 @@
+# Layout: floorplan, power grid and placement
+
+LAYOUT_DIR     ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_FLOW    := flow/$(TOP)
+LAYOUT_SDC     ?= constraints/flow.sdc
+LAYOUT_SDC_ALL := $(LAYOUT_SDC) constraints/func.sdc constraints/ports.sdc
+LAYOUT_COMMON  := flow/lib.tcl $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_SDC_ALL)
+LAYOUT_PICTURE ?= $(LAYOUT_DIR)/$(TOP).png
+
+# Runs repeat exactly only at one thread count, so it is fixed here.
+LAYOUT_THREADS := 4
+
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
+              NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+
+# Run one stage in laypnr, log it and time it
+# $(1) stage, $(2) script, $(3) further settings
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	$(3) $(LAYOUT_ENV) laypnr -exit $(LAYOUT_FLOW)/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, log in $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; \
+	sed -n '/^== $(1)/,$$p' $(LAYOUT_DIR)/logs/$(1).log
+endef
+
+.PHONY: floorplan place picture check-floorplan ci-place
+
+floorplan: $(LAYOUT_DIR)/2_grid.odb
+place: $(LAYOUT_DIR)/4_place.odb
+
+$(LAYOUT_DIR)/1_floorplan.stamp: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/scan_swap.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.stamp
+	$(call layout_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_grid.stamp: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/pdn.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/2_grid.odb: $(LAYOUT_DIR)/2_grid.stamp
+	$(call layout_stage,2_grid,pdn)
+
+$(LAYOUT_DIR)/3_gplace.stamp: $(LAYOUT_DIR)/2_grid.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/global_place.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/3_gplace.odb: $(LAYOUT_DIR)/3_gplace.stamp
+	$(call layout_stage,3_gplace,global_place)
+
+$(LAYOUT_DIR)/4_place.stamp: $(LAYOUT_DIR)/3_gplace.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/place.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.stamp
+	$(call layout_stage,4_place,place)
+
+# Check the floorplan on the placement before repair
+check-floorplan: $(LAYOUT_DIR)/3_gplace.odb
+	@echo "check: floorplan and scan of $(LAYOUT_DIR)/3_gplace.def"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT_DIR)/3_gplace.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|check|Error)' $(LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
+
+# The stages stop on constraint warnings, untimed paths and loose supplies.
+ci-place: check-floorplan
+
+# Draw the placed layout, since laypnr draws no pictures
+# The cells show only at about 8 pixels a micron, so the picture is drawn
+# large and then reduced to a small palette image.
+picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/4_place.odb $(LAYOUT_FLOW)/picture.tcl
+	@echo "picture: $@"
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/full.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	@convert $(LAYOUT_DIR)/full.png -resize 900x -colors 64 PNG8:$@
+	@ls -l $@
+
+# Scan, clock tree, routing and the final views
+
+.PHONY: scan cts global-route route final gds
+
+scan: $(LAYOUT_DIR)/5_1_scan.odb
+cts: $(LAYOUT_DIR)/5_2_cts.odb
+global-route: $(LAYOUT_DIR)/5_3_groute.odb
+route: $(LAYOUT_DIR)/5_4_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/5_1_scan.stamp: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_1_scan.odb: $(LAYOUT_DIR)/5_1_scan.stamp
+	$(call layout_stage,5_1_scan,scan_stitch)
+
+$(LAYOUT_DIR)/5_2_cts.stamp: $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/clock.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_2_cts.odb: $(LAYOUT_DIR)/5_2_cts.stamp
+	$(call layout_stage,5_2_cts,clock)
+
+$(LAYOUT_DIR)/5_3_groute.stamp: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/route.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_3_groute.odb: $(LAYOUT_DIR)/5_3_groute.stamp
+	$(call layout_stage,5_3_groute,route,LAYOUT_STEP=global)
+
+$(LAYOUT_DIR)/5_4_route.stamp: $(LAYOUT_DIR)/5_3_groute.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/route.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_4_route.odb: $(LAYOUT_DIR)/5_4_route.stamp
+	$(call layout_stage,5_4_route,route,LAYOUT_STEP=detailed)
+
+$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_4_route.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/final.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp
+	$(call layout_stage,6_final,final)
+
+# Merge the cell layouts into the routed DEF
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/gds.py
+	@echo "layout: 6_final.gds"
+	@PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$(LAYOUT_DIR)/6_final.def GDS_OUT=$@ \
+	    klayout -zz -r $(LAYOUT_FLOW)/gds.py > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -3 $(LAYOUT_DIR)/logs/6_final_gds.log
