@@ -159,8 +159,10 @@ module ring_node #(
       ADDR_STATE:         register_value = {3'b0, command_busy, status_bits[11:8]};
       ADDR_RING_STATUS:   register_value = {6'b0, cmd_dropped, malformed};
       default: begin
-        if (frame_addr[7:5] == 3'b001) begin
-          register_value = slot_data[8*frame_addr[4:0] +: 8];
+        for (int index = 0; index < 32; index++) begin
+          if (frame_addr == 8'h20 + 8'(index)) begin
+            register_value = slot_data[8*index +: 8];
+          end
         end
       end
     endcase
@@ -209,8 +211,10 @@ module ring_node #(
       if (frame_addr == ADDR_SLOT_INDEX) begin
         slot_index <= frame_data[5:0];
       end
-      if (slot_data_write) begin
-        slot_data[8*frame_addr[4:0] +: 8] <= frame_data;
+      for (int index = 0; index < 32; index++) begin
+        if (frame_addr == 8'h20 + 8'(index)) begin
+          slot_data[8*index +: 8] <= frame_data;
+        end
       end
     end
   end
