@@ -1539,6 +1539,17 @@ module frl_bridge_tb;
     pkt_valid = 1'b1;
     check_register(REG_CMD);
 
+    // A configuration write while CMD_BUSY is taken and not flagged
+    ring_push('{NODE_ID, 8'h01, REG_CMD, 8'h01}, 1, id);
+    ring_push('{NODE_ID, 8'h01, REG_THRESHOLD, 8'h1c}, 1, id);
+    ring_wait(id);
+    wait_ring_cycles(20);
+    check_register(REG_THRESHOLD);
+    ring_read(REG_RING_STATUS, value);
+    progress($sformatf("THRESHOLD written right after a command: CMD_DROPPED %b", value[1]));
+    if (value[1]) fail("CMD_DROPPED set by a THRESHOLD write");
+    last_command_t = -100;
+
     // A command held by a core reset
     core_rst_n = 1'b0;
     video_reset_time = $realtime;
@@ -1694,6 +1705,26 @@ module frl_bridge_tb;
     progress($sformatf("sdi_rst_n released, first word taken is the last word of line seq %0d", seq));
   endtask
 
+  // Release sdi_rst_n so that the last word of a line falls on the first edge after the release
+  task automatic sdi_reset_before_blanking(input int seq);
+    int last;
+    last = seq * source_line_total + source_line_words - 1;
+    wait (source_pos[0] == last - 8);
+    @(negedge sdi_clk);
+    #0.2;
+    tolerate_pending();
+    allow_losses_until($realtime + 2.0 * source_line_total * sdi_period);
+    seq_class[seq] = MAY;
+    seq_class[seq + 1] = MUST_NOT;
+    seq_class[seq + 2] = MUST;
+    seq_class[seq + 3] = MUST;
+    sdi_rst_n = 1'b0;
+    wait (source_pos[0] == last + 1);
+    #0.2;
+    sdi_rst_n = 1'b1;
+    progress($sformatf("sdi_rst_n released, last word of line seq %0d on the first edge after it", seq));
+  endtask
+
   task automatic run_resets();
     int delay [4];
     logic [7:0] state;
@@ -1713,6 +1744,11 @@ module frl_bridge_tb;
     sdi_reset_at_line_end(source_pushed + 2);
     wait_must(4);
     progress("delivery resumed after sdi_rst_n");
+
+    // Words before the synchronized release are dropped, so the next line only sets the reference
+    sdi_reset_before_blanking(source_pushed + 2);
+    wait_must(3);
+    progress("line pair after the early words was not sent, delivery resumed");
 
     // core_rst_n alone, with a commit taken in the first ring cycle after the release
     wait_frames(1);
