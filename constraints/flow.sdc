@@ -9,10 +9,11 @@ unset ::test_inputs_free
 
 # Test inputs
 # They hold still in operation and are timed against test_clk in shift mode.
-# Here they count from core_clk, so that the scan enable gets a buffer tree
-# and no SE or SI pin is left untimed, within a fifth of the test clock
-# period.
-set_input_delay 0 -clock core_clk [get_ports {scan_en test_mode scan_in[*]}]
+# Here scan_en and scan_in count from core_clk, so that the scan enable gets
+# a buffer tree and no SE or SI pin is left untimed, within a fifth of the
+# test clock period. test_mode only selects the reset sources, whose loads
+# are timed from the reset synchronizers.
+set_input_delay 0 -clock core_clk [get_ports {scan_en scan_in[*]}]
 set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
 set_max_delay 2000 -from [get_ports {scan_en test_mode scan_in[*]}]
 set_max_delay 2000 -to [get_ports {scan_out[*]}]

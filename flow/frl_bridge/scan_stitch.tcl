@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort the scan flops by clock domain
-# The domains are stitched in this order, west to east across the die, and
-# the ring node last.
+# The domains are stitched in the order of the data flow, and the ring node
+# last. func_scan.sdc names the three lockup latches that this order makes.
 set domains {sdi_clk sdi core_clk core frl_clk frl ring_clk ring}
 set domain_of [dict create]
 foreach {clock short} $domains {
@@ -114,7 +114,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $end
 }
 
-# Find the port buffers
+# Find ports and add cells
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -274,26 +274,34 @@ foreach latch $latches {
 }
 
 # Count the scan enable tree
+# Repair may build it with pairs of inverters, so each pin's polarity is
+# checked as well.
 set enable_pins 0
-set enable_buffers 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set enable_cells 0
+set inverted_pins 0
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net inverted
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      incr enable_buffers
-      lappend pending [[$inst findITerm Y] getNet]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name] || [string match INV* $master_name]} {
+      incr enable_cells
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master_name]}]]
     } else {
       incr enable_pins
+      incr inverted_pins $inverted
     }
   }
 }
-puts "scan: scan_en reaches $enable_pins pins through $enable_buffers buffers"
+if {$inverted_pins > 0} {
+  error "$inverted_pins scan enable pins see scan_en inverted"
+}
+puts "scan: scan_en reaches $enable_pins pins through $enable_cells buffers and inverters"
 
 write_stage 5_1_scan
 write_verilog [file join $::env(LAYOUT_DIR) 5_1_scan.v]

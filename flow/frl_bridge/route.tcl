@@ -1,0 +1,79 @@
+# frl_bridge routing
+
+set step $::env(LAYOUT_STEP)
+set ::env(STAGE_INPUT) [dict get {global 5_2_cts detailed 5_3_groute} $step]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the scan link exceptions
+set scan_sdc [file join [file dirname [info script]] .. .. constraints func_scan.sdc]
+tee -variable sdc_messages "read_sdc $scan_sdc"
+if {[regexp -nocase {warning} $sdc_messages]} {
+  error "warnings in $scan_sdc"
+}
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Keep signals on M2 to M7, under the grid's M8 and M9
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+if {$step eq "global"} {
+
+  # Route on the gcell grid
+  # The router stops on any overflow and leaves its congestion map behind.
+  global_route -congestion_report_file [file join $::env(LAYOUT_DIR) 5_3_groute_congestion.rpt]
+  puts "route: global route without overflow"
+
+  # Repair against the routed wires
+  # Setup is repaired first at the slow corner, then hold at every corner
+  # with the same 5 ps margin as after the tree.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -skip_cell_moves
+  repair_timing -hold -hold_margin 5 -skip_cell_moves
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+  check_supplies
+
+  estimate_parasitics -global_routing
+  write_stage 5_3_groute
+
+} else {
+
+  # Route in detail
+  detailed_route -output_drc [file join $::env(LAYOUT_DIR) 5_4_route_drc.rpt] \
+    -bottom_routing_layer M2 -top_routing_layer M7
+  puts "route: [check_wiring] wiring faults"
+
+  # Check antennas
+  # The kit's technology LEF has no antenna rules, so the check finds
+  # nothing and no repair follows.
+  puts "route: [check_antennas] antenna violations"
+
+  # Repair against extracted wires
+  set_extraction_rules_file [kit_file rcx_patterns.rules]
+  repair_routed_timing -hold_margin 3 -extract_args "-ext_model_file [kit_file rcx_patterns.rules]" \
+    -route_args "-bottom_routing_layer M2 -top_routing_layer M7"
+
+  # Route once more before writing
+  # Extraction drops the router's patches, so the last call of the router
+  # comes after the last extraction and before the database is written.
+  detailed_route -output_drc [file join $::env(LAYOUT_DIR) 5_4_route_drc.rpt] \
+    -bottom_routing_layer M2 -top_routing_layer M7
+  puts "route: [check_wiring] wiring faults after repair"
+  write_stage 5_4_route
+  extract_parasitics -ext_model_file [kit_file rcx_patterns.rules] -for_timing
+}
+
+# Report the stage
+report_stage [dict get {global 5_3_groute detailed 5_4_route} $step]
+foreach corner {ss tt ff} {
+  foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_group [get_full_name $clock] -path_delay min -corner $corner -group_path_count 1]
+    puts [format "worst hold slack %-9s %s %.1f ps" [get_full_name $clock] $corner [get_property [lindex $paths 0] slack]]
+  }
+}
+report_tns -min -digits 1
