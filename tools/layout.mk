@@ -119,6 +119,10 @@ $(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_4_route.odb $(LAYOUT_COMMON) constr
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp
 	$(call layout_stage,6_final,final)
 
+# Views written beside the databases
+$(LAYOUT_DIR)/5_1_scan.chains: $(LAYOUT_DIR)/5_1_scan.odb
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+
 # Merge the cell layouts into the routed DEF
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/gds.py
 	@echo "layout: 6_final.gds"
@@ -126,3 +130,21 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/gds.py
 	    klayout -zz -r $(LAYOUT_FLOW)/gds.py > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; exit 1; }
 	@tail -3 $(LAYOUT_DIR)/logs/6_final_gds.log
+
+# Hand-off views
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RUN  = mkdir -p $(HANDOFF_DIR)/logs; PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+               LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+
+.PHONY: handoff
+handoff: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_FLOW)/handoff.tcl
+	@for view in abstract ss tt ff; do \
+	    echo "handoff: $$view"; \
+	    $(HANDOFF_RUN) HANDOFF_VIEW=$$view laypnr -exit $(LAYOUT_FLOW)/handoff.tcl \
+	        > $(HANDOFF_DIR)/logs/$$view.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$$view.log; exit 1; }; \
+	done
+	@cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/frl_bridge.gds
+	@cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/frl_bridge.v
+	@cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/frl_bridge.spef
+	@cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc constraints/func_scan.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
