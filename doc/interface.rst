@@ -90,7 +90,8 @@ sdi_clk or core_clk logic is in reset (the word is then dropped). Valid is high
 for the LINE_WORDS active words of a line and low in blanking. The line
 number must be equal on every word of a line and differ from the line before.
 The four links carry the same line numbers. Their skew may be up to 160 words
-in either direction.
+in either direction, and must stay under one line period (words of a line
+plus blanking). A larger skew makes a leading link look like a lost line.
 
 FRL egress
 ----------
