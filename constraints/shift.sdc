@@ -72,6 +72,10 @@ proc domain_data_pins {port} {
     return $pins
 }
 
+# The hold exceptions below are safe only if no flop takes D while scan_en
+# is high. The scan shift simulation of the routed netlist shows this: every
+# flop of every chain passes its SI bit unchanged (tests/scan_shift_tb.sv).
+
 # sdi_clk and core_clk
 # Skip hold on the ingress FIFO crossing, because scan_en deselects D during shift
 set_false_path -hold -from [domain_starts sdi_clk] -to [domain_data_pins core_clk]
