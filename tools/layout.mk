@@ -65,17 +65,14 @@ check-floorplan: $(LAYOUT_DIR)/3_gplace.odb
 # The stages stop on constraint warnings, untimed paths and loose supplies.
 ci-place: check-floorplan
 
-# Draw the placed layout, since laypnr draws no pictures
-# The cells show only at about 8 pixels a micron, so the picture is drawn
-# large and then reduced to a small palette image.
+# Draw the routed layout, since laypnr draws no pictures
 picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(LAYOUT_DIR)/4_place.odb $(LAYOUT_FLOW)/picture.tcl
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/picture.tcl
 	@echo "picture: $@"
-	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/full.png \
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
-	@convert $(LAYOUT_DIR)/full.png -resize 900x -colors 64 PNG8:$@
 	@ls -l $@
 
 # Scan, clock tree, routing and the final views
