@@ -38,7 +38,7 @@ ci: ci-function synth equivalence ci-place ci-early check-floorplan
 	@echo "ci: all checks passed"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_gplace.def --out $(BUILD)/signoff/ci-early -j $(THREADS)

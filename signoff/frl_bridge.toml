@@ -45,7 +45,7 @@ names = ["scan_lockup_*"]
 reason = "lockup latches join the scan chains across clock domains"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Clock-domain crossings, func mode
 [[crossing]]
