@@ -4,19 +4,21 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each fault below was shown with a failing
 case. A second set of cases (rows 16 to 19) was found later by reading the
-plan. The fix is in ``plan.rst`` and ``interface.rst``. The last column names
-the testbench run (``+test=NAME``) or flow step that covers the row. Whether
-each has passed is recorded in ``runs/`` and in the README's results table.
+plan. The fix is in ``plan.rst`` and ``interface.rst``. The column
+"Covered by" names the testbench run (``+test=NAME``) or flow step for the
+row, and the last column gives its result on the layout of
+``runs/r04-signoff.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 26 7 26 19 18
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - 1
      - The four quads of one read were mapped one a cycle after a pacing
        decision per character, so a gap or parity slot inside a read stretched
@@ -27,14 +29,16 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        wiring in the read-register cycle, and RS runs beside the encoder. The
        fourth quad is written 9 cycles after the read.
      - latency script on RTL and routed netlist (``make latency``), and
-       ``threshold`` (frequent holds)
+       ``thresholds`` (frequent holds)
+     - Passed: 9 cycles on the RTL and on the routed netlist, and ``thresholds``.
    * - 2
      - Every cycle wrote a gap or data character, 1.0625 G characters a
        second into FIFOs drained at 555.6 M, which overflowed them in about
        67 cycles.
      - serious
      - A third outcome, no character, at or above THRESHOLD.
-     - ``threshold`` at 18 and 31, UNDERFLOW and LANE_OVERFLOW read clear
+     - ``thresholds`` at 18 and 31, UNDERFLOW and LANE_OVERFLOW read clear
+     - Passed.
    * - 3
      - Overflow was judged against the slowest link, so a link 200 words
        ahead overwrote unread words while the read side lagged by the
@@ -44,6 +48,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        skew is 1,024 pixels less the backlog.
      - ``skew_lead0``, ``skew_lead3`` (160 words, delivered), ``skew_over``
        (200 words, flagged and recovered)
+     - Passed. OVERFLOW is set only at 200 words.
    * - 4
      - HDMI sends 4:2:0 one line at a time, but line 2n+1 cannot wait in a
        1,024-pixel buffer while line 2n is sent.
@@ -52,6 +57,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        column order, and the sink must accept that order.
      - scoreboard order check in every run; ``integration.rst`` lists it as
        open for the sink
+     - Passed in every run. Open for the sink.
    * - 5
      - Registers behind a clock gate closed at reset missed the synchronous
        reset, so the in-flight count could power up above the threshold and
@@ -60,6 +66,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - clock_gate ORs the domain's reset into the enable.
      - four-state simulation with the link disabled through reset
        (``make xcheck``), ``resets_alone``
+     - Passed on the RTL. On the routed netlist scan_out stays unknown (see ``signoff/pending``).
    * - 6
      - A scan link that changes domain through its lockup latch was an
        unconstrained core_clk to sdi_clk path in func mode.
@@ -68,6 +75,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        functional SDC read after stitching.
      - sign-off constrained and crossings checks after stitching (scan
        stitching not built yet)
+     - Passed: sign-off crossings, constrained and slack in func mode with ``func_scan.sdc``.
    * - 7
      - In shift mode all four trees run on test_clk, so each functional
        crossing missed hold by the trees' insertion difference. The flow also
@@ -76,12 +84,14 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - The flow repairs with scan_en and test_mode free. shift.sdc excludes
        functional crossings from hold, because scan_en deselects D.
      - sign-off slack in shift mode at FF, hold-buffer share script
+     - Passed: shift-mode slack at FF, hold buffers 4.62% of cell area.
    * - 8
      - A reassembly macro turned by 90 degrees leaves its M4 pins without
        access under its M1 to M4 blockage.
      - serious
      - Macros stay upright in two facing pairs that share 20 um channels.
      - floorplan check (macro orientation), global and detailed routing
+     - Passed: every macro upright, 0 routing violations.
    * - 9
      - A 50 ps macro clock lead at FF grows to 85 ps at SS and breaks the
        80 ps skew budget.
@@ -90,17 +100,20 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        cells per macro input.
      - skew and insertion script, hold-buffer share script (clock tree not
        built yet)
+     - Passed: core_clk skew 69.1 ps at SS, hold buffers 4.62%. The macro lead came out smaller than planned (``runs/r02-route.rst``).
    * - 10
      - One feed point per bump read 2.7% static drop at this power density.
      - serious
      - Several points per bump across the pad on wide M9 straps.
      - sign-off ir check (routing not reached yet)
+     - Passed after the bump rows moved onto the M8 straps: 1.95% VDD, 1.76% VSS (``runs/r03-ir-drop.rst``).
    * - 11
      - The link load was given as 89% during active video. It is 109% at
        one quad per character time.
      - minor
      - Figures corrected and the skew split sized from the backlog.
      - ``plan.rst`` derivation, reference model ``rates``, ``skew_lead0``
+     - Passed: the model's backlog is 87 words, the skew runs pass.
    * - 12
      - A bank could go active with packets from two commits back, writes
        after a commit landed in the committed bank, and with no video the
@@ -109,6 +122,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - COMMIT_PENDING, writes refused while pending, an immediate swap
        while no video arrives, whole-slot writes.
      - ``packets``
+     - Passed.
    * - 13
      - The throughput figure equalled 2,376 exactly and fell below it with
        any start-up time in the window.
@@ -116,6 +130,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - Counted from the first input position to the last, with every pixel
        delivered, and sdi_clk up to 1% fast in the workload.
      - ``workload`` (FIGURE raster_mpix_s)
+     - Passed: 2,385.2 Mpixel/s.
    * - 14
      - A reset line-number register made the first mid-line word after a
        reset a line start, misaligning the first line pair.
@@ -123,6 +138,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - A line start counts only once two line numbers seen since the reset
        differ.
      - ``resets_alone`` (reset in mid-line)
+     - Passed, with a reset released just before blanking.
    * - 15
      - A ring frame that began before the synchronized release lost its head
        and its tail could be taken as a frame for this node.
@@ -130,6 +146,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - The node ignores its input until ring_rx_valid has been low once
        after the release.
      - ``resets_min`` (frames around the release)
+     - Passed.
    * - 16
      - Four lane FIFOs with their own synchronizers can resolve a flush
        release in different cycles, leaving one lane a character ahead for
@@ -139,6 +156,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        storage arrays.
      - lane-alignment check of the sink in every run, ``resets_alone``
        (frl_rst_n alone)
+     - Passed in every run.
    * - 17
      - Rewriting one InfoFrame slot and committing brought back stale or
        undefined contents in every other slot.
@@ -146,6 +164,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
      - After each swap the new active bank is copied into the shadow, and
        the commit stays pending until the copy ends.
      - ``packets`` (one slot updated, others checked)
+     - Passed.
    * - 18
      - A core reset alone lost the configuration while the ring still read
        it back as set, and a toggle handshake could repeat a commit.
@@ -155,6 +174,7 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        in flight is dropped and never repeated, and no packet is sent after a
        core reset until the next commit.
      - ``resets_alone`` (core_rst_n alone), ``packets``
+     - Passed.
    * - 19
      - In a scan capture cycle D is selected, so with all four trees on one
        test clock a crossing can capture a value that changed in the same
@@ -164,3 +184,4 @@ each has passed is recorded in ``runs/`` and in the README's results table.
        are held low. Shift still drives all four. This is a requirement on
        the chip's clock controller and the test patterns.
      - ``integration.rst`` (not testable in the block, open)
+     - Not testable in the block. Open.

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the SS
+corner in ps (setup) and the worst hold over SS, TT and FF. Cells are placed
+instances without taps, fill or decap. The record of each run is beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core_clk
+     - TNS
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+     - Record
+   * - r01
+     - 113bcd3
+     - detailed placement
+     - 196.5
+     - 0
+     - not timed
+     -
+     -
+     - 38,725
+     - 6,439.7
+     - ``r01-placement.rst``
+   * - r02
+     - a5616f8
+     - final, GDS
+     - 186.1
+     - 0
+     - 7.5 (FF)
+     - 0
+     - 0 (router)
+     - 42,716
+     - 6,809.9
+     - ``r02-route.rst``
+   * - r03
+     - 9432829
+     - sign-off IR drop
+     - 186.1
+     - 0
+     - 7.5 (FF)
+     - 0
+     - 0 (router)
+     - 42,716
+     - 6,809.9
+     - ``r03-ir-drop.rst``
+   * - r04
+     - 59b2fe0
+     - whole sign-off, SIGNOFF PASS
+     - 194.5 (sign-off)
+     - 0
+     - 7.0 (sign-off)
+     - 0
+     - 0 judged
+     - 42,716
+     - 6,809.9
+     - ``r04-signoff.rst``
+
+``signoff.csv`` holds the figures that the sign-off command recorded in r04.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 59b2fe0, after r04. The die is 246.24 x 123.12 um
+and the core 241.92 x 118.80 um, at 52.05% starting utilization and 54.07%
+after routing. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
