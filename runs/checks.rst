@@ -1,0 +1,56 @@
+Own checks seen to fail
+=======================
+
+Each of the project's own check scripts was run once on a bad input and
+failed, so that a pass means something. The bad inputs were scratch copies
+outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``make latency``
+     - lane FIFO write delayed by two cycles
+     - ``FAIL latency 11 over 10``
+   * - ``make latency``
+     - every lane FIFO write blocked
+     - ``FAIL no group measured``
+   * - ``make xcheck``
+     - ring node output registers without reset
+     - ``FAIL ring_tx_data is 0000000xx at 160.0 ns``
+   * - ``make xcheck-routed``
+     - the routed netlist itself (scan_out)
+     - ``FAIL, 6020 unknown samples or errors``
+   * - ``make slvt-share``
+     - a small placed block with every cell turned SLVT
+     - ``334 SLVT of 334 placed cells, 100.00 %``, FAIL
+   * - ``make hold-share``
+     - a small block repaired with 150 ps of hold uncertainty
+     - ``93 hold buffers ... 14.85 %``, FAIL
+   * - ``make hold-share``
+     - a layout before hold repair
+     - ``0 hold buffers found``, FAIL
+   * - ``make clock-tree``
+     - six delay cells before one clock pin
+     - ``skew 496.4 ps over 80 ps``, FAIL
+   * - ``make clock-tree``
+     - a placed DEF with no tree
+     - ``no clock tree: core_clk drives 4595 clock pins directly``
+   * - ``make check-floorplan``
+     - u_rb1 turned to R0, u_stage1 moved, one SDI pin on the east edge, a
+       synchronizer flop renamed
+     - seven ``FAIL`` lines, exit 1
+   * - ``make scan-shift``
+     - a wrong chain length
+     - bits missing at scan_out, FAIL
+   * - ``make power-sources-check``
+     - bump points edited by 0.5 um
+     - ``signoff/frl_bridge.power.toml is stale``
+   * - ``python3 model/frl_model.py selftest``
+     - nine single-constant faults (generator, taps, rounding, order)
+     - each exited 1
+   * - ``make ci-place``
+     - an SDC naming a missing port, and the grid without its macro straps
+     - stopped at the floorplan, and at the grid check (``6 block pins cut off``)
