@@ -40,8 +40,10 @@ ci: ci-function synth equivalence ci-place ci-early check-floorplan
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
 
-ci-early: ci-place
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_gplace.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
+# The early run reads the scan link bounds, which name the lockup latches, so
+# it judges the database after stitching.
+ci-early: ci-place $(LAYOUT_DIR)/5_1_scan.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_1_scan.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
 # Whole sign-off from the sources
 # The command's verdict comes first; the project's own checks then run
