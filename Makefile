@@ -34,11 +34,15 @@ include tools/checks.mk
 # worth little if the RTL is wrong.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-ci: ci-function synth equivalence ci-place ci-early check-floorplan
+ci: ci-function synth equivalence ci-place equivalence-placed ci-early check-floorplan
 	@echo "ci: all checks passed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
+
+# Prove the last netlist of the placement flow, with its scan flops, too
+equivalence-placed: ci-place
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/3_gplace.v
 
 # The early run reads the scan link bounds, which name the lockup latches, so
 # it judges the database after stitching.

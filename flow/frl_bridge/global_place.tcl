@@ -19,4 +19,5 @@ set_routing_layers -signal M2-M7
 global_placement -timing_driven -routability_driven -density 0.55 -keep_resize_below_overflow 0
 
 write_stage 3_gplace
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} [file join $::env(LAYOUT_DIR) 3_gplace.v]
 report_stage 3_gplace
