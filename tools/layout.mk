@@ -117,6 +117,7 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp
 	$(call layout_stage,6_final,final)
 
 # Views written beside the databases
+$(LAYOUT_DIR)/3_gplace.v: $(LAYOUT_DIR)/3_gplace.odb
 $(LAYOUT_DIR)/5_1_scan.chains: $(LAYOUT_DIR)/5_1_scan.odb
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 

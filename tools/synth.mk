@@ -55,7 +55,9 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIBS := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),'$(lib)')))]
 
-equivalence: $(SYNTH_NETLIST)
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
@@ -63,7 +65,7 @@ equivalence: $(SYNTH_NETLIST)
 	    || { cat $(EQ_DIR)/ref.log; exit 1; }
 	sed -E -e 's/\<scan_out,[[:space:]]*//' -e 's/,[[:space:]]*scan_out\)/)/' -e '/^[[:space:]]*output \[15:0\] scan_out;/d' \
 	    -e 's/\.([A-Za-z0-9_]+)\(scan_out\[[0-9]+\]\)/.\1()/g' -e '/^[[:space:]]*assign scan_out/d' \
-	    $(SYNTH_NETLIST) > $(EQ_DIR)/in/$(TOP).v
+	    $(EQ_NETLIST) > $(EQ_DIR)/in/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
