@@ -70,7 +70,7 @@ folder with some 10 GB free, or let make create it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, synthesis, equivalence, placement with the floorplan check, early sign-off |
+| `make ci` | the test command: bench, coverage, mutants, synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan check, early sign-off |
 | `make bench` | every testbench run, with its time |
 | `make synth`, `make place`, `make gds` | the flow up to that stage; each stage reruns only when its inputs change |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin orders in `build/handoff/` |
