@@ -114,6 +114,71 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $end
 }
 
+# End each chain on a register that reset clears
+# In functional mode scan_out shows the last flop of its chain, so that flop
+# must hold a known value after reset. The nearest such register of the
+# chain's last domain, taken from inside a run of that domain in any chain,
+# moves to the end. This adds no domain change, and the chains stay within
+# one flop of each other.
+set reset_patterns {
+  g_ingress*.port_* g_ingress*.u_fifo.wr_binary* g_ingress*.u_fifo.wr_gray* g_ingress*.u_fifo.rd_binary* g_ingress*.u_fifo.rd_gray*
+  u_control.* u_deskew.*read_address* u_deskew.*reading* u_deskew.*idle_count* u_deskew.*release_*
+  u_lanes.write_pointer* u_lanes.write_gray* u_lanes.read_pointer* u_lanes.read_gray*
+  u_staging.commit_pending* u_staging.active_bank* u_staging.packets_enabled*
+  u_egress.tx*_data* u_egress.stream_started* u_egress.underflow*
+  u_ring.slot_data* u_ring.slot_index* u_ring.line_words* u_ring.pkt_count* u_ring.link_en*
+}
+proc is_reset_register {name} {
+  if {[regexp {\.meta\$} $name] || [dict exists $::second_stages $name]} {
+    return 0
+  }
+  foreach pattern $::reset_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [lindex $chains $chain end] last_inst last_domain
+  if {[is_reset_register [$last_inst getName]]} {
+    continue
+  }
+
+  # Find the nearest register that can move
+  set last_point [center $last_inst]
+  set best {}
+  for {set source 0} {$source < [llength $chains]} {incr source} {
+    set members [lindex $chains $source]
+    for {set index 1} {$index < [llength $members] - 1} {incr index} {
+      lassign [lindex $members $index] inst domain
+      if {$domain ne $last_domain
+          || [lindex $members $index-1 1] ne $domain
+          || [lindex $members $index+1 1] ne $domain
+          || ![is_reset_register [$inst getName]]} {
+        continue
+      }
+      set cost [distance $last_point [center $inst]]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $source $index]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no register that reset clears can end chain $chain in domain $last_domain"
+  }
+
+  # Move it to the end of this chain
+  lassign $best cost source index
+  set member [lindex $chains $source $index]
+  lset chains $source [lreplace [lindex $chains $source] $index $index]
+  lset chains $chain [concat [lindex $chains $chain] [list $member]]
+  incr moved
+  puts [format "scan: chain %d ends on %s, moved %.1f um" $chain [[lindex $member 0] getName] [expr {$cost / double($dbu)}]]
+}
+puts "scan: $moved chains end on a moved register that reset clears"
+
 # Find ports and add cells
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
