@@ -55,7 +55,7 @@ file.
      - ``r03-ir-drop.rst``
    * - r04
      - 59b2fe0
-     - whole sign-off, SIGNOFF PASS
+     - whole sign-off, SIGNOFF PASS, one own check failed
      - 194.5 (sign-off)
      - 0
      - 7.0 (sign-off)
@@ -65,7 +65,30 @@ file.
      - 6,809.9
      - ``r04-signoff.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded in r04.
+   * - r05
+     - fad141c
+     - final, trial folder
+     - 180.0
+     - 0
+     - 4.9 (FF)
+     - 0
+     - 0 (router)
+     - 42,919
+     - 6,822.7
+     - ``r05-scan-out.rst``
+   * - r06
+     - 1328dd1
+     - whole sign-off and own checks, all passed
+     - 190.6 (sign-off)
+     - 0
+     - 5.9 (sign-off)
+     - 0
+     - 0 judged
+     - 42,919
+     - 6,822.7
+     - ``r06-signoff.rst``
+
+``signoff.csv`` holds the figures that the sign-off command recorded in r04. The record check of r06 found its figures within 2% of them.
 
 RTL freeze
 ----------

@@ -58,4 +58,4 @@ functional mode scan_out shows that register::
 
 The functional outputs (ring_tx, frl_tx) were known in every sample. The fix
 is to end each chain on a register that reset clears, in the stitching
-script. It stays in ``signoff/pending`` until then.
+script, which ``r05-scan-out.rst`` records.

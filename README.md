@@ -17,48 +17,46 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 integration are in [doc/integration.rst](doc/integration.rst). The runs that
 decided something are in [runs/](runs/README.rst).
 
-**Status:** not signed off. The sign-off command passes, and one of the
-project's own checks is open (below and in `signoff/pending`). The RTL is
-frozen at commit 59b2fe0.
+**Status:** signed off in run r06: SIGNOFF PASS and every own check passed.
+The RTL is frozen at commit 59b2fe0.
 
 ## Targets and results
 
-Figures come from the whole sign-off of run r04 (commit 59b2fe0) unless the
-row names another source. The sign-off command gave SIGNOFF PASS. One of the
-project's own checks fails (last row), so the block is not signed off yet.
+Figures come from the whole sign-off of run r06 (commit 1328dd1, `make
+signoff` from the committed sources) unless the row names another source.
+The sign-off command gave SIGNOFF PASS, and every one of the project's own
+checks passed on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +194.5 ps (core_clk, 941 ps period) | sign-off slack |
-| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.0 ps (FF) | sign-off slack |
-| Hold buffers | under 8% of cell area | 4.62% (3,727 buffers) | `make hold-share` |
-| Skew per domain | within 80 ps | 69.1 ps (core_clk, SS) | `make clock-tree` |
-| Insertion delay | under 350 ps | 280.5 ps (core_clk, SS) | `make clock-tree` |
-| SLVT share | at most 32% of instances | 0.39% | `make slvt-share` |
-| Starting utilization | 52% | 52.05% (54.07% routed) | `make check-floorplan` |
+| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +190.6 ps (core_clk, 941 ps period) | sign-off slack |
+| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +5.9 ps (FF) | sign-off slack |
+| Hold buffers | under 8% of cell area | 4.83% (3,929 buffers) | `make hold-share` |
+| Skew per domain | within 80 ps | 67.8 ps (core_clk, SS) | `make clock-tree` |
+| Insertion delay | under 350 ps | 280.0 ps (core_clk, SS) | `make clock-tree` |
+| SLVT share | at most 32% of instances | 0.38% | `make slvt-share` |
+| Starting utilization | 52% | 51.95% (54.12% routed) | `make check-floorplan` |
 | Outline | 2:1, long axis west to east | 246.24 x 123.12 um die | `make check-floorplan` |
-| Static IR drop | 2% per rail, 3 mW per macro | 1.95% VDD, 1.76% VSS (estimate) | sign-off ir |
+| Static IR drop | 2% per rail, 3 mW per macro | 1.96% VDD, 1.75% VSS (estimate) | sign-off ir |
 | Read to lane FIFO write | at most 10 core cycles | 9, RTL and routed netlist | `make latency latency-routed` |
 | SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.89 cycles (RTL); bench passes on the routed netlist | bench workload, sign-off gatesim |
 | Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | bench workload |
 | Signal routing | M1 to M7 | M2 to M7, 0 violations | sign-off routing |
 | DRC, LVS | no error beyond a stock block's | pass | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 26 of 30 and 17 of 20 | sign-off coverage, mutants |
-| Placed cells | about 50,000 | 42,716 plus six macros | sign-off placement |
-| No unknown control output after reset | none | RTL passes; routed netlist fails on scan_out | `make xcheck xcheck-routed` |
+| No unknown control output after reset | none | none, RTL and routed netlist | `make xcheck xcheck-routed` |
+| Scan shift | every chain | 16 chains of 643 to 646 flops | `make scan-shift` |
+| Placed cells | about 50,000 | 42,919 plus six macros | sign-off placement |
 
-Power at the workload is 48.9 mW (estimate, typical-only macro views).
+Power at the workload is 49.0 mW (estimate, typical-only macro views).
 
-Open items, also in `signoff/pending`:
+Left to chip level ([doc/integration.rst](doc/integration.rst)):
 
-- On the routed netlist scan_out is unknown after reset, because every scan
-  chain ends on a data register that reset does not clear. The functional
-  outputs are known.
-- The sink must accept line pairs as quads in column order, and the chip's
-  test patterns must pulse one clock port per capture cycle
-  ([doc/integration.rst](doc/integration.rst)).
-- The macros' clock lead at FF came out between -14 and +9 ps instead of the
-  planned 20 ps, to keep skew within 80 ps ([runs/r02-route.rst](runs/r02-route.rst)).
+- The sink must accept line pairs as quads in column order.
+- The chip's test patterns must pulse one clock port per capture cycle.
+
+The macros' clock lead at FF came out between -14 and +9 ps instead of the
+planned 20 ps, to keep skew within 80 ps ([runs/r02-route.rst](runs/r02-route.rst)).
 
 ## Building
 
