@@ -35,7 +35,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci: ci-function synth equivalence ci-place equivalence-placed ci-early check-floorplan
-	@echo "ci: all checks passed"
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
