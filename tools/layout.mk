@@ -12,10 +12,13 @@ LAYOUT_PICTURE ?= $(LAYOUT_DIR)/$(TOP).png
 LAYOUT_THREADS := 4
 
 # laypnr's own options, which the layout scripts add where OpenROAD has none.
-# Repair keeps placed cells where they stand, extraction hands its result to
-# the timer directly, and the clock trees take no inverters. A tree given a
-# list of buffers instead took 4,893 hold buffers where this one took 3,733.
-REPAIR_OPTIONS  := -skip_cell_moves
+# Repair keeps placed cells where they stand and the logic and pin order as
+# they are, extraction hands its result to the timer directly, and the clock
+# trees take no inverters. A tree given a list of buffers instead took 4,893
+# hold buffers where this one took 3,733. Without -skip_pin_swap the repair
+# after the tree rebuilt 20 cones of logic (RSZ-9903), which the frozen
+# check against release 1.0 counts as 1,461 changed registers.
+REPAIR_OPTIONS  := -skip_cell_moves -skip_pin_swap
 EXTRACT_OPTIONS := -for_timing
 CTS_OPTIONS     := -no_inverters
 
@@ -101,7 +104,8 @@ eco: $(LAYOUT_DIR)/5_5_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 
-$(LAYOUT_DIR)/5_1_scan.stamp: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/scan_stitch.tcl FORCE
+$(LAYOUT_DIR)/5_1_scan.stamp: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/scan_stitch.tcl \
+                               $(LAYOUT_FLOW)/spares.tcl spares/spares.txt FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_1_scan.odb: $(LAYOUT_DIR)/5_1_scan.stamp
@@ -130,11 +134,11 @@ $(LAYOUT_DIR)/5_4_route.stamp: $(LAYOUT_DIR)/5_3_groute.odb $(LAYOUT_COMMON) con
 $(LAYOUT_DIR)/5_4_route.odb: $(LAYOUT_DIR)/5_4_route.stamp
 	$(call layout_stage,5_4_route,route,LAYOUT_STEP=detailed ROUTE_REPAIR=$(ROUTE_REPAIR))
 
-# laypnr's own repair options for the ECO stage keep placed cells where
-# they stand and pad only the ends that miss hold. Without the hold option
-# the trial layout of r07 took 362 hold buffers and 96 resized cells, where
-# 28 buffers served.
-ECO_SETUP_OPTIONS := -skip_cell_moves
+# laypnr's own repair options for the ECO stage keep placed cells, logic
+# and pin order where they stand and pad only the ends that miss hold.
+# Without the hold option the trial layout of r07 took 362 hold buffers and
+# 96 resized cells, where 28 buffers served.
+ECO_SETUP_OPTIONS := -skip_cell_moves -skip_pin_swap
 ECO_HOLD_OPTIONS  := -skip_cell_moves -hold_missed_only
 
 $(LAYOUT_DIR)/5_5_eco.stamp: $(LAYOUT_DIR)/5_4_route.odb $(LAYOUT_COMMON) constraints/func_scan.sdc constraints/shift.sdc $(LAYOUT_FLOW)/eco.tcl FORCE
@@ -185,3 +189,20 @@ handoff: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_FLOW)/handoff.tcl $(LAYOUT_FLOW)/han
 	@cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/frl_bridge.v
 	@cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/frl_bridge.spef
 	@ls $(HANDOFF_DIR)
+
+# Metal-only fix with spare cells
+# The fix runs on a copy of the final layout's views in a folder of its own
+# and leaves the released layout as it is. METAL_ECO_EDITS names its edits.
+METAL_ECO_DIR   ?= $(BUILD)/eco/spare-trial
+METAL_ECO_EDITS ?= eco/spare_trial/edits.tcl
+
+.PHONY: metal-eco
+metal-eco: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/metal_eco.tcl $(METAL_ECO_EDITS)
+	@mkdir -p $(METAL_ECO_DIR)/logs
+	@echo "layout: metal-only fix $(METAL_ECO_EDITS) in $(METAL_ECO_DIR)"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_EDITS=$(METAL_ECO_EDITS) \
+	    laypnr -exit $(LAYOUT_FLOW)/metal_eco.tcl > $(METAL_ECO_DIR)/logs/metal_eco.log 2>&1 \
+	    || { tail -30 $(METAL_ECO_DIR)/logs/metal_eco.log; echo "layout: metal-only fix failed"; exit 1; }; \
+	echo "layout: metal-only fix took $$(( $$(date +%s) - start )) s"; \
+	grep '^eco:' $(METAL_ECO_DIR)/logs/metal_eco.log
