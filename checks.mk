@@ -15,7 +15,7 @@ define layout_check
 	    status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING STA-1212\]' $(CHECK_LOGS)/$(3).log; exit $$status
 endef
 
-.PHONY: layout-checks slvt-share hold-share clock-tree clock-tree-ss clock-tree-tt clock-tree-ff
+.PHONY: layout-checks slvt-share hold-share check-spares clock-tree clock-tree-ss clock-tree-tt clock-tree-ff
 
 layout-checks: slvt-share hold-share clock-tree
 
@@ -24,6 +24,10 @@ slvt-share:
 
 hold-share:
 	$(call layout_check,hold_share,,hold_share)
+
+# Spare cells at their listed places, tied and unloaded
+check-spares:
+	$(call layout_check,check_spares,,check_spares)
 
 # Measure every corner, also after one has failed, with make -k
 clock-tree: clock-tree-ss clock-tree-tt clock-tree-ff

@@ -50,6 +50,34 @@ if {abs($utilization - 52.0) <= 0.5} {
   fail $message
 }
 
+# Count the spare cells in as well
+# They are laid in after placement from the committed list, so this
+# netlist does not hold them yet.
+set spare_area 0.0
+set spare_count 0
+set spare_file [open [file join $root spares spares.txt]]
+while {[gets $spare_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set master [[ord::get_db] findMaster [lindex $line 1]]
+  if {[llength $line] != 5 || $master eq "NULL"} {
+    fail "unread spare line: $line"
+    continue
+  }
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  incr spare_count
+}
+close $spare_file
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+set message [format "utilization with %d spare cells (%.1f um2) %.2f %% (target 52 +- 0.5)" \
+  $spare_count $spare_area $utilization]
+if {$spare_count > 0 && abs($utilization - 52.0) <= 0.5} {
+  pass $message
+} else {
+  fail $message
+}
+
 # Check the outline
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
 set message [format "die %.2f x %.2f um, aspect %.3f (target 2, long axis west to east)" \

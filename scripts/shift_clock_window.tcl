@@ -89,8 +89,13 @@ foreach port $ports {
   }
   note [format "%-9s %5d clock pins" $port [llength $clock_pins($port)]]
 }
+# Spare flops have their clock tied low, so they are left out.
 foreach pin [all_registers -clock_pins] {
-  if {![dict exists $domain_of [get_full_name [get_cells -of_objects $pin]]]} {
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if {[string match spare_* $cell_name]} {
+    continue
+  }
+  if {![dict exists $domain_of $cell_name]} {
     fail "[get_full_name $pin] is reached from no clock port"
   }
 }

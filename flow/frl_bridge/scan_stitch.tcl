@@ -268,6 +268,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: $links links in $chain_count chains, [llength $latches] lockup latches, $removed_ties tie cells removed"
 
+# Lay in the spare cells
+# They come after the stitch, so that the chains follow the placement of
+# the design without them, and before legalization, which moves the cells
+# that they cover.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Legalize the new cells and buffer the long links
 detailed_placement
 estimate_parasitics -placement
