@@ -42,6 +42,9 @@ routed layout.
    * - pins_west.txt, pins_east.txt, pins_north.txt, pins_south.txt
      - pin order of each edge, with layer and position
      - all
+   * - frl_bridge_spares.txt
+     - spare cells with their cell, position and orientation
+     - all
 
 ASAP7 has one extraction corner, so the SPEF is a single file, and you read
 it at SS, TT and FF alike.
@@ -224,6 +227,46 @@ partner, must accept that order. This is open at chip level.
 A line start or frame start marker precedes every line pair and carries its
 line number. After a flush the stream restarts at block position 0, and idle
 words (36 bits of 0) carry no characters.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The block carries 39 groups of spare cells, so that a fix found after
+tape-out can change the wiring layers alone. frl_bridge_spares.txt lists
+every spare by name (``spare_g<group>_<cell>_<index>``) with its cell, the
+lower left corner of its place in um and its orientation as DEF writes it.
+Each group fills about 4.2 um of two adjacent rows.
+
+.. list-table:: One spare group, all cells LVT
+   :header-rows: 1
+
+   * - Row
+     - Cells
+   * - lower
+     - 2 SDFHx1, 2 BUFx2, 2 INVx1, TIELOx1, TIEHIx1
+   * - upper
+     - 2 NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5,
+       XOR2xp5, XNOR2xp5, AO22x1, 2 INVx1, TIELOx1, TIEHIx1
+
+Every input of a spare is on one of the two tie cells of its own group and
+row, and every output is open. A spare flop has its clock tied low, so no
+clock tree reaches it, and its D, SI and SE are tied as well. ASAP7 has no
+two-input mux, so AO22x1 with one of the spare inverters on the select
+serves as one. Every register of the block lies within 30 um (Manhattan) of
+a group's centre, and the ring node, core control and the packer head have
+a group beside them.
+
+To ask for a metal-only fix, send the change as an edit of frl_bridge.v:
+the nets to cut, the spares to use by their names in frl_bridge_spares.txt,
+and the new connections. The fix is made on the released database by an
+edits file for ``make metal-eco`` (``eco/spare_trial/edits.tcl`` is an
+example), which frees the spares that it takes from their tie cells,
+reconnects them and routes the changed nets again. Its sign-off
+configuration holds the cells, their places, the pins and the outline to
+the release (``[frozen]`` with base_layers and placement), so only the
+wiring and via layers change, and proves the new netlist equal to the
+changed RTL. You then receive a new GDS, netlist, SPEF and timing models.
+The LEF and the pin files stay as they are.
 
 Power
 -----

@@ -40,7 +40,7 @@ puts "handoff_check: $mode mode at $corner_name, views in $handoff"
 # Find every view
 set views {frl_bridge.gds frl_bridge.lef frl_bridge_ss.lib frl_bridge_tt.lib frl_bridge_ff.lib
            frl_bridge.v frl_bridge.spef frl_bridge_func.sdc frl_bridge_shift.sdc
-           pins_west.txt pins_east.txt pins_north.txt pins_south.txt}
+           pins_west.txt pins_east.txt pins_north.txt pins_south.txt frl_bridge_spares.txt}
 foreach view $views {
   set path [file join $handoff $view]
   if {![file exists $path] || [file size $path] == 0} {
@@ -234,6 +234,26 @@ foreach {view found} [list frl_bridge.lef $lef_ports "pin files" $pin_file_ports
   }
 }
 puts "handoff_check: LEF, pin files and timing model carry the netlist's [llength $ports] ports"
+
+# Find every listed spare in the netlist
+set spare_count 0
+set file [open [file join $handoff frl_bridge_spares.txt]]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name master_name
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne $master_name} {
+    fail "spare $name ($master_name) is not in the netlist as listed"
+  }
+  incr spare_count
+}
+close $file
+if {$spare_count == 0} {
+  fail "frl_bridge_spares.txt lists no spare"
+}
+puts "handoff_check: the netlist holds the $spare_count listed spares"
 
 # Compare the worst slacks with sign-off
 set slack(setup) [worst_slack -max]

@@ -73,6 +73,38 @@ if {$view eq "abstract"} {
   if {$differences > 0} {
     error "$differences placed pins differ from the written pin orders"
   }
+
+  # List the spare cells as placed, in the format of spares/
+  # A metal-only fix names its spares from this list, so a spare that moved
+  # or went missing stops the hand-off.
+  set dbu [$block getDbUnitsPerMicron]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend placed [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get {R0 N MX FS MY FN R180 S} [$inst getOrient]]]
+    }
+  }
+  set placed [lsort $placed]
+  set file [open [file join [file dirname [info script]] .. .. spares spares.txt]]
+  set written {}
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && [string index $line 0] ne "#"} {
+      lappend written [join [regexp -all -inline {\S+} $line] " "]
+    }
+  }
+  close $file
+  set written [lsort $written]
+  if {$placed ne $written} {
+    error "the [llength $placed] placed spares differ from the [llength $written] in spares/spares.txt"
+  }
+  set file [open [file join $out frl_bridge_spares.txt] w]
+  puts $file "# frl_bridge spare cells as placed in 6_final.odb, inputs tied within each group, outputs open"
+  puts $file "# name master x_um y_um orientation (DEF)"
+  puts $file [join $placed \n]
+  close $file
+  puts "frl_bridge_spares.txt: [llength $placed] spares, as listed in spares/spares.txt"
   exit
 }
 
