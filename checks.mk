@@ -35,6 +35,20 @@ clock-tree: clock-tree-ss clock-tree-tt clock-tree-ff
 clock-tree-ss clock-tree-tt clock-tree-ff: clock-tree-%:
 	$(call layout_check,clock_tree,CHECK_CORNER=$* CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF),clock_tree_$*)
 
+# Spread of the ingress units, their sdi_clk tree and their wire
+# Both corners share one session, so the kit's notes on cells that differ
+# between its SS and FF libraries are left out of the output as well.
+UNIT_SPREAD_SPEF = $(or $(CHECK_SPEF),$(LAYOUT_DIR)/6_final.spef)
+
+.PHONY: unit-spread
+
+unit-spread:
+	@mkdir -p $(CHECK_LOGS)
+	@echo "check: unit_spread of $(CHECK_DEF)"
+	@CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(UNIT_SPREAD_SPEF) $(CHECK_LAYOUT) scripts/unit_spread.tcl \
+	    > $(CHECK_LOGS)/unit_spread.log 2>&1; status=$$?; \
+	    grep -v -e '^\[INFO' -e '^\[WARNING STA-1\(111\|140\|212\)\]' $(CHECK_LOGS)/unit_spread.log; exit $$status
+
 # Shift clock balance at the four clock ports
 # The window of each corner is timed in its own session. The target prints
 # the windows that both corners allow and fails on a missing or unread one.

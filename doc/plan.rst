@@ -568,12 +568,14 @@ outline from the first synthesis.
    * - Band (x, um)
      - Contents
    * - 0 to 35
-     - SDI pins (link 0 north to link 3 south), sdi_clk, port registers,
-       ingress FIFOs
+     - SDI pins (link 0 north to link 3 south), sdi_clk, port registers, the
+       ingress FIFOs and capture registers of links 0 and 2
    * - 35 to 145
      - reassembly stack, upright and centred: u_rb0 (MY, pins east),
        channel A (20 um), u_rb2 (R0, pins west), u_rb1 (MY, pins east) back to
-       back with it, channel B (20 um), u_rb3 (R0, pins west)
+       back with it, channel B (20 um), u_rb3 (R0, pins west). The ingress
+       FIFOs of links 1 and 3 lie in the rows north and south of the stack
+       (see below)
    * - 145 to 170
      - raster merge and packer head, ring pins north, core_clk and scan pins
        south
@@ -589,6 +591,161 @@ without access. Channel A holds the write and read registers of links 0 and 2
 and half of the raster, channel B those of links 1 and 3. Signals route on M1
 to M7. The power grid has M1 and M2 followpins, M5 and M6 straps, and a mesh
 on M8 and M9 with the supply pins on M9.
+
+Ingress placement
+~~~~~~~~~~~~~~~~~
+
+No region holds the ingress units, and the FIFOs of links 1 and 3 are not in
+the band from 0 to 35. Each link is a chain from its SDI pins through the port
+registers, the FIFO storage and its read multiplexer to the capture and write
+registers of deskew (``capture_*`` and ``pending_*``), which end at the pins
+of the link's reassembly buffer. The placer puts the port registers beside the
+SDI pins and the write registers beside the buffer pins. Between them the FIFO
+is tied to the west by the 92 port register outputs, each of which fans out to
+the eight storage words, and to the east by the 92 read multiplexer outputs.
+Moving it along the chain shortens the wires on one side about as much as it
+lengthens those on the other, so wire length holds it at neither end.
+
+The pins of u_rb0 and u_rb2 face channel A, 17 to 37 um east of the band, and
+the FIFOs of links 0 and 2 stay in the band with their capture registers at
+its east edge. The pins of u_rb1 and u_rb3 face channel B, 70 to 90 um east of
+the band and behind the stack. No cell can stand on the macros, so the FIFOs
+of links 1 and 3 spread toward channel B along the 17 um of free rows north of
+the stack (link 1, to x = 121 um) and south of it (link 3, to x = 88 um).
+Density does not cause the spread. In the routed layout the band (2.2 to 36.0
+um on this core) holds 1,343 um2 of cells, a third of its area, against the
+placer's target density of 0.55. Global placement sets these positions, and
+legalization moves 99% of these registers by less than 1 um.
+
+.. list-table:: Register positions in release 1.0 (run r11), x of the cell
+   centres in um at the 10th, 50th and 90th percentile
+   :header-rows: 1
+
+   * - Link
+     - Port registers
+     - FIFO storage
+     - Capture
+     - Write
+     - Buffer pins
+   * - 0
+     - 2.9, 3.7, 7.0
+     - 7.6, 16.8, 25.8
+     - 29.2, 31.3, 33.0
+     - 54.5, 56.5, 57.8
+     - 52.5 (u_rb0)
+   * - 1
+     - 3.3, 4.9, 7.3
+     - 46.9, 91.7, 115.9
+     - 72.5, 109.4, 112.3
+     - 108.8, 109.7, 111.6
+     - 106.0 (u_rb1)
+   * - 2
+     - 3.5, 5.7, 8.9
+     - 12.9, 22.5, 31.0
+     - 25.6, 31.6, 33.0
+     - 59.9, 65.0, 69.6
+     - 72.5 (u_rb2)
+   * - 3
+     - 3.7, 5.8, 9.4
+     - 36.6, 58.0, 78.5
+     - 61.6, 87.4, 93.6
+     - 90.9, 115.7, 117.3
+     - 126.0 (u_rb3)
+
+The storage of link 1 lies between y = 92.5 and 117.6 um at the same
+percentiles, above the stack (19.5 to 103.5 um), and that of link 3 between
+7.4 and 30.1 um.
+
+The spread costs sdi_clk wire but no clock target. The tree is balanced over
+all 3,395 sdi_clk sinks, so links 1 and 3 are clocked no later than links 0
+and 2. The crossing below counts the nets from the storage and write pointer
+registers to the first core_clk registers.
+
+.. list-table:: sdi_clk tree and routed wire in release 1.0 (run r11), with
+   its SPEF
+   :header-rows: 1
+
+   * - Link
+     - Tree span in x (um)
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Port to storage (um)
+     - Crossing (nets, um)
+     - Capture to write (um)
+   * - 0
+     - 2.9 to 56.2
+     - 211 to 215
+     - 110 to 116
+     - 5,788
+     - 1,208, 4,123
+     - 2,992
+   * - 1
+     - 2.9 to 120.8
+     - 210 to 217
+     - 111 to 116
+     - 15,140
+     - 1,209, 6,416
+     - 2,804
+   * - 2
+     - 2.9 to 56.2
+     - 212 to 216
+     - 111 to 116
+     - 6,128
+     - 1,208, 5,884
+     - 3,925
+   * - 3
+     - 3.0 to 88.2
+     - 213 to 217
+     - 111 to 115
+     - 9,539
+     - 1,213, 5,618
+     - 6,616
+   * - all
+     - 2.9 to 162.5
+     - 204 to 217
+     - 110 to 116
+     -
+     -
+     -
+
+The whole tree reaches x = 162.5 um, because the sdi_rst_n synchronizer (x =
+89 to 91 um) and the scan lockup latch into core_clk (x = 162 um) are sdi_clk
+sinks too.
+
+A placement region that holds the ingress FIFOs in the band was judged from
+these figures, and it is not used:
+
+* It would save about 15,000 um of sdi_clk and crossing wire, which brings
+  links 1 and 3 to the figures of links 0 and 2, and it would shrink the
+  tree's branches to those links to the 56 um of the others. The insertion
+  delay would drop by an estimated 10 to 20 ps at SS, because the three upper
+  levels of the tree carry 973 um of wire with 17 ps of wire delay. The tree
+  already meets the skew and insertion limits with 67 and 133 ps to spare, so
+  no target gains.
+* The way from the band to channel B must still be wired once for every bit.
+  About 92 core_clk wires per link, from the read multiplexer to the capture
+  registers or from these to the write registers, would carry it instead of
+  the sdi_clk port wires, an estimated 12,000 to 15,000 um. The block's
+  314,050 um of routed wire would hardly change, but the long wires would move
+  from paths with about 6,000 ps of setup slack at SS (port to storage) to
+  paths with 266 to 390 ps (read pointer to capture, capture to write).
+* The band would hold about 2,260 um2 of cells, 56% of its area, beside the
+  372 SDI pins. That is above the placer's target of 0.55, while the core as
+  a whole averages 34%.
+* Hold buffers would hardly change. The crossing is excluded from hold, the
+  536 hold buffers on the SDI inputs follow from the port timing, and the
+  paths that grow only gain delay.
+* A smaller sdi_clk tree would move the shift clock window at the sdi_clk
+  port that ``integration.rst`` gives, which would then have to be measured
+  again.
+
+``make unit-spread`` prints these positions, the tree and the wire for a
+routed DEF and its SPEF (``CHECK_DEF`` and ``CHECK_SPEF``, by default those of
+the final layout). Release 1.1 places the ingress units exactly as release
+1.0 does, because its spare cells are laid in after global placement and the
+stitch. On its layout the port and storage percentiles are those of the
+table above, the wire of every stage is within 3%, and the sdi_clk tree reaches its sinks
+in 191 to 206 ps at SS and 99 to 108 ps at FF.
 
 Pins
 ~~~~
@@ -652,6 +809,71 @@ whose tree lies after the mean of all four. After detailed routing, an ECO
 stage times both modes at SS, TT and FF on extracted wires and repairs what
 is left by sizing and buffering with incremental routing. The closing run
 r10 measured 4.64% of hold buffers.
+
+Spare cells
+-----------
+
+Spare cells let a fix found after tape-out change the wiring layers alone.
+The fixes that this block is most likely to need set the cell mix:
+
+* a register-map or status-bit change in the ring node or core control,
+  which takes a few gates and at most a register or two,
+* a pacing or flag term in deskew or the packer, which takes an AND, OR or
+  XOR term and sometimes a select between two signals,
+* a polarity or enable in a FIFO, which takes an inverter or a gate in one
+  net.
+
+One group therefore holds these LVT cells in two adjacent rows, about
+4.2 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Serve as
+   * - 2 NAND2xp5, 2 NOR2xp33
+     - terms of a decode or an enable
+   * - AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5
+     - two-level terms in one cell
+   * - XOR2xp5, XNOR2xp5
+     - polarity and parity
+   * - AO22x1
+     - two-input mux, with an inverter on the select (ASAP7 has no MUX2)
+   * - 4 INVx1, 2 BUFx2
+     - polarity, inverter pairs for delay, buffering a longer wire
+   * - 2 SDFHx1
+     - a new status or control bit, scan flops so that a chain can take them
+   * - 2 TIELOx1, 2 TIEHIx1
+     - the tie cells of the two rows
+
+Every input is on a tie cell of its own group and row, taking the low and
+the high tie in turn, and every output is open. A spare flop has CLK tied
+low, so that no clock tree sees it, and its D, SI and SE are tied as well.
+Each spare is named ``spare_g<group>_<cell>_<index>``.
+
+The groups stand on a lattice of 9 columns by 5 rows over the core, about
+26.9 by 23.8 um, and a lattice point that falls on a macro gets no group.
+The ring node, core control and the packer head (pacing level, characters
+issued, group and slot registers) each get one more group at the mean
+position of their registers, because most fixes touch them. Where a
+register still lies more than 28 um (Manhattan) from every group's centre,
+a group is added at the farthest register, which places two groups in the
+ingress band beside the reassembly stack. That gives 39 groups, 897 cells
+and 84.7 um2, 1.23% of the standard-cell area of the release layout, and
+every register lies within 30 um of a group. The 2 um between 28 and 30 is
+the margin for the cells that legalization moves after the spares are laid
+in.
+
+``scripts/spare_list.tcl`` (``make spares``) derives these places from the
+placed layout before the spares and writes ``spares/spares.txt``, each
+group on the site grid in the nearest two free rows. The scan stage lays
+the spares in from that list, fixed, after the chains are stitched and
+before legalization, so the chains keep the order that they take without
+the spares. Repair, the clock tree, hold repair, the ECO stage and fill
+then work around them, and repair may not touch the spare gates.
+``make spares-check`` regenerates the list and fails on a difference, and
+``make check-spares`` holds the final layout to it. With the spares the
+starting utilization is 52.24% (51.95% without), inside 52 +- 0.5%.
 
 Budgets
 -------

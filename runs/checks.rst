@@ -48,6 +48,24 @@ outside the repository.
    * - ``make clock-tree``
      - a placed DEF with no tree
      - ``no clock tree: core_clk drives 4595 clock pins directly``
+   * - ``make unit-spread``
+     - a copy of the release DEF with link 2's FIFO storage renamed, a
+       missing SPEF, the globally routed DEF of the release, and the release
+       SPEF without one leaf net of the sdi_clk tree
+     - ``FAIL, no storage register of link 2``, ``FAIL, CHECK_SPEF
+       /nonexistent does not exist``, ``FAIL, _29795_ has no routed wire``
+       and ``FAIL, 1 sdi_clk tree nets have no parasitics in the SPEF``,
+       exit 1
+   * - ``make check-spares``
+     - the final DEF with spare_g00_inv_0 moved one site east
+     - ``FAIL spare_g00_inv_0: at 16.794 13.770, listed 16.740 13.770``,
+       exit 1
+   * - ``make check-spares``
+     - the final DEF with the output of spare_g00_nand2_0 on net _00009_
+     - ``FAIL spare_g00_nand2_0/Y drives 3 pins (_38247_)``, exit 1
+   * - ``make spares-check``
+     - spares/spares.txt with one spare renamed
+     - ``spares/spares.txt differs from its generator``, exit 1
    * - ``make check-floorplan``
      - u_rb1 turned to R0, u_stage1 moved, one SDI pin on the east edge, a
        synchronizer flop renamed
