@@ -82,6 +82,7 @@ units_of = [
     ("lanes", r"^(u_lanes|u_egress)", "#cc4125"),
     ("ring", r"^(u_ring|u_control|u_command_sync|u_config_sync|u_status_sync)", "#a67c52"),
     ("hold", r"^hold\d+$", "#404040"),
+    ("spare", r"^spare_", "#e0107a"),
 ]
 layout = db.Layout()
 layout.dbu = 0.001
