@@ -185,3 +185,116 @@ row, and the last column gives its result on release run r11
        the chip's clock controller and the test patterns.
      - ``integration.rst`` (not testable in the block, open)
      - Not testable in the block. Open.
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check on release run r11 drew 30 mutants over
+all modules and 20 in control logic with its fixed seed, and seven of them
+survived the testbench. Each was worked out again from the RTL and the
+specification. Two showed a fault that a test against the specification can
+see, and ``packets`` and ``resets`` now check for it. The other five cannot be
+told apart from the design by any such test, for the reasons in the table. The
+check was then run again with the new testbench (``signoff run
+signoff/frl_bridge.toml --only mutants``), which drew the same 50 mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 34 14 12
+
+   * - #
+     - What the mutation does
+     - Case that tells it apart, or why there is none
+     - Run
+     - Result
+   * - 3
+     - ``deskew.sv`` line 91. Link 2 takes its captured word even while a
+       buffer read holds its write register, so the held word is
+       overwritten before it reaches the macro.
+     - Two words of link 2 must be readable in consecutive core_clk cycles.
+       A link delivers at most one word per sdi_clk cycle, at least 7
+       core_clk cycles apart, and the write register waits at most one
+       cycle, because reads come at most once in four cycles. A simulation
+       with sdi_clk at 1.7 ns (about 590 MHz) catches it, at 2.0 ns it does
+       not.
+     - outside the specification
+     - Survived.
+   * - 9
+     - ``command_sync.sv`` line 47. The core end of the command channel is
+       never flushed, by core_rst_n or by ring_rst_n.
+     - A command delivered during a core reset is ignored, because the reset
+       of core_control and staging has priority, and the ring end still
+       drops its request on either reset, so nothing starts or repeats after
+       the release. The outputs differ only when ring_rst_n falls before the
+       first core_clk edge that samples a new request. The design then drops
+       the command and the mutant carries it out. If ring_rst_n falls after
+       that edge, the design carries it out as well. The two events are
+       asynchronous and meet in the synchronizer, so either outcome is
+       correct.
+     - equivalent
+     - Survived.
+   * - 15
+     - ``clock_gate.sv`` line 16, at the staging clock gate. Its test enable
+       is the inverse of scan_en, so in operation the gate is always open.
+     - The gate's enable is high in every cycle in which a register behind
+       it can change, so an extra clock edge loads each register with its
+       own value. The last copy capture follows a cycle that either captured
+       or served a packet read, and both keep the enable high. A property
+       check of staging from reset with free inputs proves that no register
+       changes in a cycle with the enable low. The RTL has no scan path, so
+       scan_en at 1 shows nothing either.
+     - equivalent
+     - Survived.
+   * - 24
+     - ``async_fifo.sv`` line 68, link 0. The write side starts its flush
+       one sdi_clk cycle late when it sees a core reset, so a valid word in
+       that cycle is written and the write pointer moves until the flush
+       clears it one cycle later.
+     - The extra word is written at the third sdi_clk edge after core_rst_n
+       falls (within 21 ns) and the pointer is cleared at the fourth. The
+       read side stays flushed for the whole reset, at least 60 ns, so it
+       never sees the pointer move and the FIFO restarts empty. A core_rst_n
+       pulse shorter than about four sdi_clk cycles (27 ns) would show it.
+     - outside the specification
+     - Survived.
+   * - 97
+     - ``packer.sv`` line 292. At a frame start the packet in the hold
+       register is dropped whenever no packet is staged, also when it is
+       partly sent. Slot 0 of the new frame then overwrites the rest of it,
+       and every later packet is sent with the data of the next slot.
+     - A frame start that meets a packet partly sent while the read of the
+       next slot is still under way. ``packets`` now numbers twelve line
+       pairs downward, so that each is a frame with PKT_COUNT 64, and pauses
+       every link two words longer before each frame start, which moves the
+       frame starts through the packet pattern. Slots 0 to 7 are compared in
+       every frame.
+     - ``packets``
+     - Caught.
+   * - 104
+     - ``mirror_sync.sv`` line 39, status crossing. The core end no longer
+       flushes on ring_rst_n, so after the release it first sends the copy
+       that it took before the reset. STATUS and STATE then read as they
+       were before the reset for about six ring_clk cycles.
+     - A commit, then ring_rst_n held across the bank swap, then a read of
+       STATE in the first frame after the release. The swap is more than 16
+       ring_clk cycles old, so STATE must show the new bank with no commit
+       pending (0x0C in ``resets``). The mutant reads 0x0F, the old bank with
+       COMMIT_PENDING set.
+     - ``resets``
+     - Caught.
+   * - 107
+     - ``deskew.sv`` line 92. Link 2 pops its ingress FIFO whenever a word
+       is there, even while its capture register is full and cannot be
+       emptied, so the captured word is overwritten.
+     - Three words of link 2 must be in flight at once, which takes words
+       at about the core_clk rate. A simulation with sdi_clk at 1.0 ns
+       catches it, at 1.7 ns it does not. The specification allows
+       148.5 MHz.
+     - outside the specification
+     - Survived.
+
+The new checks add 21 us of simulated time to the twelve runs (710 to
+731 us). Five mutants now survive (3, 9, 15, 24 and 107). The testbench
+catches 26 of 30 over all modules and 19 of 20 in control logic, against the
+command's bars of 26 of 30 and 14 of 20 (release run r11: 26 of 30 and 17 of
+20).

@@ -399,6 +399,11 @@ Shared resources
    * - commit and frame start
      - a commit in the core cycle of a frame start
      - the swap waits for the next frame start
+   * - ring command channel and ring reset
+     - ring_rst_n asserted while a command crosses to core_clk
+     - either outcome: the command is carried out once or not at all, as
+       the reset and the request meet in the synchronizer. It is never
+       carried out twice, and the ring side drops its request
 
 Resets
 ------

@@ -288,6 +288,7 @@ module frl_bridge_tb;
   int source_pushed;
   int source_cycle;
   int line_override [int];
+  int line_renumber [int];
   bit line_lost [int];
   int line_short [int];
   int short_groups [int];
@@ -300,6 +301,7 @@ module frl_bridge_tb;
   expected_t expected_lines [$];
 
   function automatic int true_line(int seq);
+    if (line_renumber.exists(seq)) return line_renumber[seq];
     return (source_first_line + seq) % source_frame_lines;
   endfunction
 
@@ -1607,6 +1609,8 @@ module frl_bridge_tb;
 
   task automatic run_packets();
     int delay [4];
+    int first;
+    int checked;
     logic [7:0] state;
     logic [7:0] value;
     watchdog_ns = 500000.0;
@@ -1680,6 +1684,31 @@ module frl_bridge_tb;
     wait_frames(2);
     read_state(state);
     if (!state[2]) fail($sformatf("PKT_VALID not set after the commit (STATE %h)", state));
+
+    // Number twelve line pairs downward, so that each is a frame with 64 packets due and every frame
+    // start meets packets in progress. A longer pause before each frame start moves it through the
+    // packet pattern. The range starts on a multiple of four so that the frame after it is whole.
+    wait_frames(1);
+    ring_write(REG_PKT_COUNT, 8'd64);
+    strict_packets = 1'b0;
+    first = source_pushed + 2;
+    first = first + (4 - first % 4) % 4;
+    for (int s = first; s < first + 12; s++) line_renumber[s] = 4000 - s;
+    progress($sformatf("line pairs seq %0d to %0d numbered downward, one frame each", first, first + 11));
+    checked = packets_checked;
+    for (int s = first; s < first + 12; s++) begin
+      wait_source_line(s);
+      repeat (source_delay_max + 2) @(negedge sdi_clk);
+      for (int l = 0; l < 4; l++) source_stall[l] = 2 * (s - first);
+    end
+    wait_source_line(first + 12);
+    wait_frames(1);
+    ring_write(REG_PKT_COUNT, 8'd5);
+    progress($sformatf("packets compared in the frames of one line pair: %0d", packets_checked - checked));
+    if (packets_checked - checked < 48) fail("too few packets compared in the frames of one line pair");
+    wait_frames(1);
+    strict_packets = 1'b1;
+
     source_num_lines = source_pushed + 2;
     finish_traffic();
     read_status(value);
@@ -1786,8 +1815,29 @@ module frl_bridge_tb;
     wait_must(4);
     progress("delivery resumed after frl_rst_n");
 
-    // ring_rst_n alone, frames starting in each cycle around the release
+    // ring_rst_n held across a bank swap, STATE read in the first frame after the release.
+    // The swap is older than 16 ring_clk cycles by then, so the copy must show it.
+    // PKT_COUNT goes to its reset value first, because the core keeps its own copy through the reset.
+    wait_frames(1);
+    ring_write(REG_PKT_COUNT, 8'd0);
+    read_state(state);
+    command(8'h02);
     outage_begin();
+    @(posedge ring_clk);
+    #(ring_period / 4.0);
+    ring_rst_n = 1'b0;
+    wait (!commit_pending);
+    wait_ring_cycles(10);
+    ring_rst_n = 1'b1;
+    wait (ring_sync2);
+    @(posedge ring_clk);
+    ring_read(REG_STATE, value);
+    progress($sformatf("STATE %h before the commit, %h in the first frame after ring_rst_n", state, value));
+    if (value !== (VIDEO_ACTIVE | PKT_VALID | (state[1] ? 8'h00 : ACTIVE_BANK)))
+      fail($sformatf("STATE %h after a bank swap during ring_rst_n, expected %h", value,
+                     VIDEO_ACTIVE | PKT_VALID | (state[1] ? 8'h00 : ACTIVE_BANK)));
+
+    // ring_rst_n alone, frames starting in each cycle around the release
     for (int offset = 0; offset <= 5; offset++) begin
       @(posedge ring_clk);
       #(ring_period / 4.0);
