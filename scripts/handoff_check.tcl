@@ -161,6 +161,10 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] == 0} {
+    incr open_outputs
+    continue
+  }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] + [llength $outputs] == 0} {
@@ -178,15 +182,25 @@ puts "handoff_check: parasitics on every loaded net, $open_outputs open outputs 
 # Check every endpoint is constrained
 # An endpoint that check_setup lists still counts as constrained where a
 # max delay times it, as it does the SI pins behind scan_in in func mode,
-# whose hold the constraints leave out on purpose.
+# whose hold the constraints leave out on purpose. A spare flop's clock pin
+# is unclocked by design, and passes only while a tie cell drives it.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_messages [sta::redirect_string_end]
 set max_delay_only 0
+set spare_clocks 0
 set loose {}
 foreach line [split $setup_messages "\n"] {
-  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || [string trim $line] eq ""} {
+  if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)} $line]
+      || [string trim $line] eq ""} {
     continue
+  }
+  if {[regexp {^  (spare_g\d+_sdfh_\d+/CLK)$} $line -> name]} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      incr spare_clocks
+      continue
+    }
   }
   if {[regexp {^  (\S+)$} $line -> name] && [llength [get_pins -quiet $name]] == 1
       && [llength [find_timing_paths -to [get_pins $name] -path_delay max]] > 0} {
@@ -199,7 +213,7 @@ if {[llength $loose] > 0} {
   puts [join [lrange $loose 0 9] "\n"]
   fail "check_setup found unclocked or unconstrained pins"
 }
-puts "handoff_check: every endpoint constrained, $max_delay_only by a max delay alone"
+puts "handoff_check: every endpoint constrained, $max_delay_only by a max delay alone, $spare_clocks spare flop clocks tied"
 
 # Compare the ports of the other views
 set lef_ports {}
