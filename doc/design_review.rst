@@ -6,8 +6,8 @@ requirements and the plan, and each fault below was shown with a failing
 case. A second set of cases (rows 16 to 19) was found later by reading the
 plan. The fix is in ``plan.rst`` and ``interface.rst``. The column
 "Covered by" names the testbench run (``+test=NAME``) or flow step for the
-row, and the last column gives its result on release run r11
-(``runs/r11-release.rst``).
+row, and the last column gives its result on release run r16 of release
+1.1 (``runs/r16-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ row, and the last column gives its result on release run r11
      - The flow repairs with scan_en and test_mode free. shift.sdc excludes
        functional crossings from hold, because scan_en deselects D.
      - sign-off slack in shift mode at FF, hold-buffer share script
-     - Passed: shift-mode hold slack +8.4 ps at FF, hold buffers 4.64% of cell area.
+     - Passed: shift-mode hold slack +5.5 ps at FF, hold buffers 4.19% of cell area.
    * - 8
      - A reassembly macro turned by 90 degrees leaves its M4 pins without
        access under its M1 to M4 blockage.
@@ -100,13 +100,13 @@ row, and the last column gives its result on release run r11
        cells per macro input.
      - skew and insertion script, hold-buffer share script (clock tree not
        built yet)
-     - Passed: core_clk skew 62.3 ps at SS, hold buffers 4.64%. The macro lead came out smaller than planned (``runs/r02-route.rst``).
+     - Passed: core_clk skew 79.1 ps at SS (62.3 ps in release 1.0, ``runs/r14-signoff.rst``), hold buffers 4.19%. The macro lead came out smaller than planned (``runs/r02-route.rst``).
    * - 10
      - One feed point per bump read 2.7% static drop at this power density.
      - serious
      - Several points per bump across the pad on wide M9 straps.
      - sign-off ir check (routing not reached yet)
-     - Passed after the bump rows moved onto the M8 straps (``runs/r03-ir-drop.rst``) and the M8 and M9 straps widened to 2 um (``runs/r10-signoff.rst``): 1.92% VDD, 1.48% VSS.
+     - Passed after the bump rows moved onto the M8 straps (``runs/r03-ir-drop.rst``) and the M8 and M9 straps widened to 2 um (``runs/r10-signoff.rst``): 1.70% VDD, 1.51% VSS.
    * - 11
      - The link load was given as 89% during active video. It is 109% at
        one quad per character time.

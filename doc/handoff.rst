@@ -9,11 +9,15 @@ as 4:2:0 quads, and sends them as 18-bit characters with RS(255,251) parity
 on four FRL lanes (4 x 36 bits, frl_clk at 277.78 MHz) on its east edge. The
 core runs at 1.0625 GHz. A 50 MHz register ring on the north edge configures
 it and loads its packets into two 64x256 staging macros. The die is
-246.24 x 123.12 um with 42,307 placed cells and six macros.
+246.24 x 123.12 um with 42,899 placed cells, 897 of them spare cells for
+metal-only fixes, and six macros.
 
-Every figure below comes from release run r11 at commit 92068af, a
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which gave
-SIGNOFF PASS with every one of the project's own checks passing.
+This is release 1.1. Every figure below comes from release run r16 at
+commit RELCOMMIT, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, which gave SIGNOFF PASS with every one of the project's own checks
+passing. Release 1.1 has the RTL and the function of release 1.0 (commit
+92068af), which the sign-off command's frozen check confirmed against the
+1.0 layout.
 
 Views
 -----
@@ -40,10 +44,21 @@ describes each one and what the chip must provide.
      - constraints of the two modes, standing alone on the netlist
    * - pins_west.txt, pins_east.txt, pins_north.txt, pins_south.txt
      - pin orders, equal to the written lists in ``pins/``
+   * - frl_bridge_spares.txt
+     - spare cells as placed, equal to the list in ``spares/``
 
 ``make handoff-check`` reads the views in a fresh timer session for each
-mode and corner. On this layout they read within 5.8 ps of sign-off's setup
-slack and 0.2 ps of its hold slack.
+mode and corner. On this layout they read within 5.3 ps of sign-off's setup
+slack and 2.4 ps of its hold slack.
+
+Spare cells
+-----------
+
+39 groups of 23 LVT spare cells (84.7 um2, 1.23% of the standard-cell area)
+lie at the places in frl_bridge_spares.txt, inputs tied and outputs open,
+with every register within 30 um of a group. A fix after tape-out can use
+them by changing the wiring layers alone. To ask for one, send the netlist
+edit as ``integration.rst`` (Spare cells and metal-only fixes) describes.
 
 Hold buffers
 ------------
@@ -55,9 +70,9 @@ Hold buffers
      - Area
      - Share of standard-cell area
      - Limit
-   * - 3,733
-     - 315.9 um2 of 6,808.9 um2
-     - 4.64%
+   * - 3,429
+     - 287.2 um2 of 6,860.9 um2
+     - 4.19%
      - under 8%
 
 The count is of the cells that hold repair inserted (``make hold-share``).

@@ -143,6 +143,42 @@ file.
      - 42,307
      - 6,808.9
      - ``r11-release.rst``
+   * - r12
+     - 7cc0af7
+     - final, GDS, frozen check against release 1.0: failed on logic with
+       40 groups, passed with 39 and repair that keeps logic
+     - 161.2 (flow)
+     - 0
+     - 1.8 (flow, FF)
+     - 0
+     - 0 (router)
+     - 42,899
+     - 6,860.9
+     - ``r12-spares.rst``
+   * - r13
+     - 7cc0af7
+     - trial metal-only fix on a scratch copy: frozen base layers, equiv,
+       rtl, routing passed
+     - not timed
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 42,899
+     - 6,860.9
+     - ``r13-spare-trial.rst``
+   * - r14
+     - 7cc0af7
+     - whole sign-off from a clean checkout: record (wire length) and the
+       hand-off check (spare clocks) failed
+     - 166.6 (sign-off)
+     - 0
+     - 2.9 (sign-off)
+     - 0
+     - 0 judged
+     - 42,899
+     - 6,860.9
+     - ``r14-signoff.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in r10 (``--record``). The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
