@@ -69,8 +69,8 @@ register behind a clock gate would be clocked.
 mode and corner and fails on a missing or broken view, a warning about an
 object, an unconstrained endpoint or a negative slack. It prints the worst
 slacks beside those of the sign-off run on the same GDS. On the release
-layout (run r11) the views read setup slack within 5.8 ps and hold slack
-within 0.2 ps of sign-off's, which extracts its own parasitics. On an
+layout (run r16) the views read setup slack within 5.3 ps and hold slack
+within 2.4 ps of sign-off's, which extracts its own parasitics. On an
 earlier layout, with sign-off's SPEF in place of frl_bridge.spef, the two
 agreed to 0.1 ps at SS in functional mode.
 
@@ -180,18 +180,20 @@ Shift clock
 -----------
 
 During shift, each of the four clock ports must see the tester clock within
-30 ps of every other port, measured at the block's pins. The bound is set by
+29 ps of every other port, measured at the block's pins. The bound is set by
 the hold budgets of the scan ports, which count from the block's mean clock
 arrival, a core_clk macro clock pin on this layout. scan_out[14], the end of
 a ring_clk chain, fails first when ring_clk is early or core_clk late. The
 scan links between domains pass through lockup latches and tolerate about
-4.5 ns, which is why frl_clk, whose chains reach no scan port, can move much
-further.
+4.4 ns, which is why frl_clk, whose chains reach no scan port, can move much
+further. Release 1.0 allowed 30 ps. The clock tree of release 1.1 differs
+at its top, which took 1 ps off.
 
 The table gives how far one port can move with the other three balanced.
 Each figure is the smallest at FF and SS, with the layout flow's parasitics
-and with those that sign-off extracts (run r10). You can derive the figures
-again for a new layout with ``make shift-clock-window``.
+(run r16) and with those that sign-off extracts (run r15, the same layout).
+You can derive the figures again for a new layout with
+``make shift-clock-window``.
 
 .. list-table::
    :header-rows: 1
@@ -201,19 +203,19 @@ again for a new layout with ``make shift-clock-window``.
      - Late by at most (ps)
      - Limiting path
    * - core_clk
-     - 34
-     - 30
+     - 45
+     - 29
      - scan_in[5] hold; scan_out[14] hold
    * - sdi_clk
-     - 77
-     - 34
+     - 62
+     - 45
      - scan_out[3] hold; scan_in[5] hold
    * - frl_clk
-     - 4,448
-     - 4,592
+     - 4,411
+     - 4,595
      - lockup latch setup (scan_lockup_core_frl, scan_lockup_frl_ring)
    * - ring_clk
-     - 30
+     - 29
      - 49
      - scan_out[14] hold; scan_in[15] hold
 
@@ -271,7 +273,7 @@ The LEF and the pin files stay as they are.
 Power
 -----
 
-The block draws 48.9 mW at the workload (run r10), of which the six macros'
+The block draws 48.9 mW at the workload (run r16), of which the six macros'
 3 mW each and their Liberty power make 36.0 mW. The macro figures rest on
 the fakeram's typical-only model, so power and drop are estimates.
 
@@ -283,9 +285,9 @@ written by ``scripts/power_sources.py``). VDD then has two rows over the
 block and VSS three. Place the chip's bumps the same way, or time the drop
 again with your own bump plan.
 
-With these bumps the block's own static drop is 1.92% on VDD and 1.48% on
-VSS (run r10), against its limit of 2% of 0.7 V per rail. The drops of the
+With these bumps the block's own static drop is 1.70% on VDD and 1.51% on
+VSS (run r16), against its limit of 2% of 0.7 V per rail. The drops of the
 levels add, so the chip's drop from its supply to these bumps comes on top.
-If the chip's budget per rail is 2% in all, the block leaves it 0.08 points
-on VDD and 0.52 on VSS. A wider budget at chip level, or a third VDD bump
+If the chip's budget per rail is 2% in all, the block leaves it 0.30 points
+on VDD and 0.49 on VSS. A wider budget at chip level, or a third VDD bump
 row over the reassembly stack, would give more room.

@@ -547,7 +547,8 @@ larger than estimated. The packer is smaller, because the character mapping
 is wiring and each RS encoder is a few XOR trees. The repair, clock tree, hold
 and scan stages add the rest of the placed instances, about 6,000 in run r10
 (42,307 placed cells) where the plan allowed 15,000. Of these, 3,733 are
-hold buffers.
+hold buffers. Release 1.1 (run r16) has 42,899 placed cells, of which 897
+are spare cells and 3,429 hold buffers.
 
 The requirements' figure of about 50,000 placed instances assumed a larger
 unit estimate and more repair. At PIXELS_PER_CYCLE = 4, the only value that
@@ -808,7 +809,7 @@ times them from test_clk, with 30 ps more hold margin on the core_clk ports,
 whose tree lies after the mean of all four. After detailed routing, an ECO
 stage times both modes at SS, TT and FF on extracted wires and repairs what
 is left by sizing and buffering with incremental routing. The closing run
-r10 measured 4.64% of hold buffers.
+r10 measured 4.64% of hold buffers, and release 1.1 (run r16) 4.19%.
 
 Spare cells
 -----------

@@ -119,7 +119,8 @@ block cannot settle them alone:
 - The sink must accept line pairs as quads in column order. The fixed
   1,024-pixel buffers cannot hold a line while the line before it is sent.
 - The chip's test patterns must pulse one clock port per capture cycle, and
-  shift must hold the four clock ports within 30 ps of each other. Sign-off
+  shift must hold the four clock ports within 29 ps of each other (30 ps
+  in release 1.0). Sign-off
   does not time capture.
 - The chip's own IR drop adds to the block's 1.70%.
 
