@@ -12,10 +12,10 @@ it and loads its packets into two 64x256 staging macros. The die is
 246.24 x 123.12 um with 42,899 placed cells, 897 of them spare cells for
 metal-only fixes, and six macros.
 
-This is release 1.1. Every figure below comes from release run r16 at the
-commit that ``runs/r16-release.rst`` names, a ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout, which gave SIGNOFF PASS
-with every one of the project's own checks passing. Release 1.1 has the RTL and the function of release 1.0 (commit
+This is release 1.1. Every figure below comes from release run r16 at
+commit 8c58e25, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, which gave SIGNOFF PASS with every one of the project's own checks
+passing. Release 1.1 has the RTL and the function of release 1.0 (commit
 92068af), which the sign-off command's frozen check confirmed against the
 1.0 layout.
 

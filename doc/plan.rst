@@ -858,7 +858,7 @@ The ring node, core control and the packer head (pacing level, characters
 issued, group and slot registers) each get one more group at the mean
 position of their registers, because most fixes touch them. Where a
 register still lies more than 28 um (Manhattan) from every group's centre,
-a group is added at the farthest register, which places two groups in the
+a group is added at the farthest register, which places one group in the
 ingress band beside the reassembly stack. That gives 39 groups, 897 cells
 and 84.7 um2, 1.23% of the standard-cell area of the release layout, and
 every register lies within 30 um of a group. The 2 um between 28 and 30 is

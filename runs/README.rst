@@ -191,6 +191,18 @@ file.
      - 42,899
      - 6,860.9
      - ``r15-closing.rst``
+   * - r16
+     - 8c58e25
+     - release 1.1: whole sign-off from a clean checkout beside the lock,
+       with the release bars, and own checks, all passed
+     - 166.6 (sign-off)
+     - 0
+     - 2.9 (sign-off)
+     - 0
+     - 0 judged
+     - 42,899
+     - 6,860.9
+     - ``r16-release.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in r15 (``--record``), after r10 had recorded those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

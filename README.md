@@ -17,11 +17,11 @@ violet, lane FIFO and egress red, ring node and control brown, hold buffers
 dark grey. The 39 spare groups are the short magenta bars. Other logic is
 light grey, and the pins are red ticks on the edges.
 
-**Release 1.1** is the commit that `runs/r16-release.rst` names.
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it beside
-the locked limits (run r16) gave SIGNOFF PASS with the lock and the frozen
-check against release 1.0 included, and every one of the project's own
-checks passed. The commits after it add only the records of that run.
+**Release 1.1** is commit 8c58e25. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it beside the locked limits (run r16) gave SIGNOFF
+PASS with the lock and the frozen check against release 1.0 included, and
+every one of the project's own checks passed. The commits after it add only the records of that run and
+correct one sentence of the plan.
 
 **Release 1.0** is commit 92068af (run r11). It stays buildable:
 `make release-base` rebuilds its final layout from that commit in
@@ -65,7 +65,7 @@ fix after tape-out needs.
 
 ## Targets and results
 
-Every figure comes from release run r16 unless the row
+Every figure comes from release run r16 (commit 8c58e25) unless the row
 names another source.
 
 | Target | Limit | Measured | Source |
