@@ -1,5 +1,5 @@
 r10: closing sign-off with written pins, ECO stage and recovered hold area
-=========================================================================
+==========================================================================
 
 This run took the layout from the sources to GDS and through the whole
 sign-off with the changes since r06: every pin at a written position

@@ -1,5 +1,5 @@
 r12: spare cells laid in, layout held to release 1.0
-===================================================
+====================================================
 
 Release 1.1 adds spare cells for metal-only fixes and must keep the
 function of release 1.0. ``make release-base`` rebuilt release 1.0's final
