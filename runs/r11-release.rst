@@ -17,7 +17,7 @@ The command's groups, with their item counts::
           corners 11, routing 5, macros 11, bench 18, power 6, clocks 16,
           sdc 23, constrained 19, exceptions 3, gatesim 24, rtl 6, ir 2,
           drc 3, mutants 2, goals 3, record 16
-    N/A   lock: there is no ../shared/lock, so nothing was compared
+    N/A   lock: no locked folder beside the clone, so nothing was compared
     N/A   antenna: the kit has no antenna rules
     N/A   rebuilt, frozen, levels, faults: nothing of the kind is configured
 
