@@ -116,3 +116,27 @@ $(HANDOFF_CHECKS): handoff-check-%:
 	    $(HANDOFF_CHECK_TIMER) scripts/handoff_check.tcl > $(HANDOFF_CHECK_OUT)/$*.log 2>&1; \
 	    status=$$?; grep '^handoff_check' $(HANDOFF_CHECK_OUT)/$*.log || tail -5 $(HANDOFF_CHECK_OUT)/$*.log; \
 	    grep -q '^handoff_check: PASS' $(HANDOFF_CHECK_OUT)/$*.log && exit $$status || exit 1
+
+# Clock gate proof of staging
+# The formal model of the gate passes every edge, so the registers behind it
+# load on every cycle, and the proof must show that none of them changes after
+# a cycle in which the real gate would be closed. The cover task shows that
+# the gate does close after a commit and after a copy.
+GATE_PROOF_DIR := $(abspath $(BUILD))/formal/staging_gate
+
+.PHONY: gate-proof gate-proof-prove gate-proof-cover
+
+gate-proof: gate-proof-prove gate-proof-cover
+	@echo "gate-proof: PASS, proved and covered"
+
+gate-proof-prove gate-proof-cover: gate-proof-%:
+	@command -v sby > /dev/null || { echo "gate-proof: FAIL, sby is not installed"; exit 1; }
+	@mkdir -p $(dir $(GATE_PROOF_DIR))
+	@echo "check: staging gate $* task in $(GATE_PROOF_DIR)_$*"
+	@set -o pipefail; cd tests/formal && sby -f --prefix $(GATE_PROOF_DIR) staging_gate.sby $* 2>&1 \
+	    | grep --line-buffered -E 'summary|DONE|Property proved|Reached cover|Assert failed|ERROR' \
+	    || { echo "gate-proof: FAIL, $* task did not pass"; exit 1; }
+	@read result rest < $(GATE_PROOF_DIR)_$*/status && test "$$result" = PASS \
+	    || { echo "gate-proof: FAIL, $* task status is not PASS"; exit 1; }
+
+gate-proof-prove gate-proof-cover: SHELL := /bin/bash

@@ -240,10 +240,13 @@ signoff/frl_bridge.toml --only mutants``), which drew the same 50 mutants.
        it can change, so an extra clock edge loads each register with its
        own value. The last copy capture follows a cycle that either captured
        or served a packet read, and both keep the enable high. A property
-       check of staging from reset with free inputs proves that no register
-       changes in a cycle with the enable low. The RTL has no scan path, so
-       scan_en at 1 shows nothing either.
-     - equivalent
+       check of staging from reset with free inputs (``make gate-proof``,
+       ``tests/formal/staging_gate.sby``) clocks all 16 registers behind
+       the gate on every edge and proves on abc pdr that none of them
+       changes after a cycle with the enable low
+       (``runs/r17-gate-proof.rst``). The RTL has no scan path, so scan_en
+       at 1 shows nothing either.
+     - equivalent, ``make gate-proof``
      - Survived.
    * - 24
      - ``async_fifo.sv`` line 68, link 0. The write side starts its flush

@@ -115,3 +115,9 @@ outside the repository.
    * - ``make ci-place``
      - an SDC naming a missing port, and the grid without its macro straps
      - stopped at the floorplan, and at the grid check (``6 block pins cut off``)
+   * - ``make gate-proof``
+     - a copy of staging whose packet_data loads without its
+       ``if (packet_capture)`` term, then sby taken off the search path
+     - ``Assert failed in staging_gate_check: staging_gate_check.sv:77``
+       (packet_data, step 3), ``gate-proof: FAIL, prove task did not
+       pass``, and ``gate-proof: FAIL, sby is not installed``

@@ -1,0 +1,19 @@
+// Open clock gate for the staging proof
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    input  logic rst,
+    output logic gclk
+);
+
+  logic gate_enable;
+
+  // Keep the enable of the real gate for the proof
+  assign gate_enable = enable | rst;
+
+  // Pass every edge, as the gate does with its test enable inverted
+  assign gclk = clk;
+
+endmodule
