@@ -25,7 +25,7 @@ CTS_OPTIONS     := -no_inverters
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
               NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
               REPAIR_OPTIONS="$(REPAIR_OPTIONS)" EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \
-              CTS_OPTIONS="$(CTS_OPTIONS)"
+              CTS_OPTIONS="$(CTS_OPTIONS)" LAYOUT_HOOKS=tools/hooks.tcl
 
 # Run one stage in laypnr, log it and time it
 # $(1) stage, $(2) script, $(3) further settings
@@ -111,13 +111,15 @@ $(LAYOUT_DIR)/5_1_scan.stamp: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_COMMON) $(LAYOU
 $(LAYOUT_DIR)/5_1_scan.odb: $(LAYOUT_DIR)/5_1_scan.stamp
 	$(call layout_stage,5_1_scan,scan_stitch)
 
-$(LAYOUT_DIR)/5_2_cts.stamp: $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/clock.tcl FORCE
+$(LAYOUT_DIR)/5_2_cts.stamp: $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/clock.tcl \
+                              trunk/core_clk.txt FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_2_cts.odb: $(LAYOUT_DIR)/5_2_cts.stamp
 	$(call layout_stage,5_2_cts,clock)
 
-$(LAYOUT_DIR)/5_3_groute.stamp: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/route.tcl FORCE
+$(LAYOUT_DIR)/5_3_groute.stamp: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/route.tcl \
+                                tools/hooks.tcl FORCE
 	$(stamp)
 
 # ROUTE_REPAIR=0 leaves out the repairs after routing, to give the ECO
@@ -206,3 +208,26 @@ metal-eco: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/metal_eco.tcl $(METAL_ECO_ED
 	    || { tail -30 $(METAL_ECO_DIR)/logs/metal_eco.log; echo "layout: metal-only fix failed"; exit 1; }; \
 	echo "layout: metal-only fix took $$(( $$(date +%s) - start )) s"; \
 	grep '^eco:' $(METAL_ECO_DIR)/logs/metal_eco.log
+
+# Clock tree on two placements
+# The clock stage runs on release 1.0's scan-stage database and on this
+# layout's, and stops after the tree. Their trees must agree within 5 ps.
+SWING_DIR       ?= $(BUILD)/swing
+SWING_CLOCK_SCRIPT ?= $(LAYOUT_FLOW)/clock.tcl
+SWING_BASE_SCAN := $(BUILD)/release-1.0/source/build/layout/5_1_scan.odb
+
+.PHONY: clock-swing
+clock-swing: $(LAYOUT_DIR)/5_1_scan.odb $(BUILD)/release-1.0/6_final.def
+	@for placement in release-1.0 current; do \
+	    dir=$(SWING_DIR)/$$placement; rm -rf $$dir; mkdir -p $$dir/logs; \
+	    if [ $$placement = release-1.0 ]; then scan=$(SWING_BASE_SCAN); else scan=$(LAYOUT_DIR)/5_1_scan.odb; fi; \
+	    ln -s $$(realpath $$scan) $$dir/5_1_scan.odb; \
+	    echo "swing: tree on the $$placement placement"; \
+	    $(LAYOUT_ENV) LAYOUT_DIR=$$dir CLOCK_TREE_ONLY=1 laypnr -exit $(SWING_CLOCK_SCRIPT) \
+	        > $$dir/logs/5_2_tree.log 2>&1 || { tail -20 $$dir/logs/5_2_tree.log; exit 1; }; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$$dir/5_2_tree.def CHECK_SDC=constraints/func.sdc CHECK_CORNER=ss \
+	        CHECK_TSV=$$dir/levels_ss.tsv openroad -threads 2 -no_init -no_splash -exit scripts/clock_levels.tcl \
+	        > $$dir/levels_ss.log 2>&1 || { tail -5 $$dir/levels_ss.log; exit 1; }; \
+	    tail -1 $$dir/levels_ss.log; \
+	done
+	@python3 scripts/clock_swing.py $(SWING_DIR)/release-1.0 $(SWING_DIR)/current
