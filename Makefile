@@ -54,9 +54,9 @@ ci-early: ci-place $(LAYOUT_DIR)/5_1_scan.odb
 # whatever it said, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-OWN_CHECKS := check-floorplan spares-check check-spares power-sources-check clock-tree slvt-share hold-share \
+OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree slvt-share hold-share \
               latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window \
-              handoff-check
+              handoff-check gate-proof
 
 signoff: gds handoff release-base
 	@status=0; \
@@ -65,33 +65,37 @@ signoff: gds handoff release-base
 	if [ $$status = 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: failures above"; fi; \
 	exit $$status
 
-# Release 1.0 database
-# The frozen check compares the final layout with release 1.0's. Its final
-# DEF is rebuilt from that commit in a folder of its own, with the commit's
-# own Makefile and a clean make environment, and must match the hash taken
-# when it was released. A shallow clone lacks the commit and fails here.
-RELEASE_BASE        := 1.0
-RELEASE_BASE_COMMIT := 92068af1ecafbb4cc9ec867682d81f3f63dd1082
-RELEASE_BASE_SHA256 := 5098404d9084735a2e73cdd97efd4acbfcd6c936fe8e5e5a20473e5056f864cf
-RELEASE_BASE_DIR    := $(BUILD)/release-$(RELEASE_BASE)
-RELEASE_BASE_DEF    := $(RELEASE_BASE_DIR)/6_final.def
+# Released databases
+# The frozen check compares the final layout with the last release's. A
+# release's final DEF is rebuilt from its commit in a folder of its own,
+# with the commit's own Makefile and a clean make environment, and must
+# match the hash taken when it was released. A shallow clone lacks the
+# commits and fails here.
+RELEASE_COMMIT_1.0 := 92068af1ecafbb4cc9ec867682d81f3f63dd1082
+RELEASE_SHA256_1.0 := 5098404d9084735a2e73cdd97efd4acbfcd6c936fe8e5e5a20473e5056f864cf
+RELEASE_COMMIT_1.1 := 8c58e2531edea34eecbfad5f8a56a8009527fccb
+RELEASE_SHA256_1.1 := 487df62e405579648949479200c5f08ccb3241ec98cf95f5fa4abaaa60b6b476
+RELEASE_BASE       := 1.1
 
-.PHONY: release-base
-release-base: $(RELEASE_BASE_DEF)
+.PHONY: release-base release-1.0 release-1.1
+release-base: release-$(RELEASE_BASE)
+release-1.0: $(BUILD)/release-1.0/6_final.def
+release-1.1: $(BUILD)/release-1.1/6_final.def
 
-$(RELEASE_BASE_DEF):
-	@echo "release $(RELEASE_BASE): building commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE_DIR)/source"
-	@rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)/source
-	@git cat-file -e $(RELEASE_BASE_COMMIT)^{commit} \
-	    || { echo "release $(RELEASE_BASE): commit $(RELEASE_BASE_COMMIT) is not in this clone"; exit 1; }
-	@git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE_DIR)/source
-	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u THREADS $(MAKE) -C $(RELEASE_BASE_DIR)/source gds \
-	    > $(RELEASE_BASE_DIR)/build.log 2>&1 \
-	    || { tail -20 $(RELEASE_BASE_DIR)/build.log; echo "release $(RELEASE_BASE): build failed"; exit 1; }
-	@echo "$(RELEASE_BASE_SHA256)  $(RELEASE_BASE_DIR)/source/build/layout/6_final.def" | sha256sum -c --quiet \
-	    || { echo "release $(RELEASE_BASE): final DEF differs from the released one"; exit 1; }
-	@cp $(RELEASE_BASE_DIR)/source/build/layout/6_final.def $@
-	@echo "release $(RELEASE_BASE): $@ matches the released hash"
+$(BUILD)/release-%/6_final.def:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release"; exit 1; }
+	@echo "release $*: building commit $(RELEASE_COMMIT_$*) in $(BUILD)/release-$*/source"
+	@rm -rf $(BUILD)/release-$* && mkdir -p $(BUILD)/release-$*/source
+	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} \
+	    || { echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this clone"; exit 1; }
+	@git archive $(RELEASE_COMMIT_$*) | tar -x -C $(BUILD)/release-$*/source
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u THREADS $(MAKE) -C $(BUILD)/release-$*/source gds \
+	    > $(BUILD)/release-$*/build.log 2>&1 \
+	    || { tail -20 $(BUILD)/release-$*/build.log; echo "release $*: build failed"; exit 1; }
+	@echo "$(RELEASE_SHA256_$*)  $(BUILD)/release-$*/source/build/layout/6_final.def" | sha256sum -c --quiet \
+	    || { echo "release $*: final DEF differs from the released one"; exit 1; }
+	@cp $(BUILD)/release-$*/source/build/layout/6_final.def $@
+	@echo "release $*: $@ matches the released hash"
 
 # Pin orders
 # The lists in pins/ are generated, and the floorplan check holds them to
@@ -123,6 +127,26 @@ spares-check: $(LAYOUT_DIR)/4_place.odb
 	    && echo "spares: spares/spares.txt matches its generator on $(SPARE_DEF)" \
 	    || { echo "spares: spares/spares.txt differs from its generator, regenerate it"; exit 1; }
 
+# core_clk trunk
+# The list in trunk/ is generated from the scan-stage layout, whose sinks
+# set the taps, and the clock stage builds the trunk from it. trunk-check
+# regenerates it and fails on a difference.
+TRUNK_DEF := $(LAYOUT_DIR)/5_1_scan.def
+
+.PHONY: trunk trunk-check
+trunk: $(LAYOUT_DIR)/5_1_scan.odb
+	@PLATFORM_DIR=$(PLATFORM_DIR) TRUNK_DEF=$(TRUNK_DEF) TRUNK_LIST=trunk/core_clk.txt \
+	    openroad -no_init -no_splash -exit scripts/trunk_list.tcl 2>&1 | grep -v '^\[INFO'
+
+trunk-check: $(LAYOUT_DIR)/5_1_scan.odb
+	@mkdir -p $(BUILD)/checks/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) TRUNK_DEF=$(TRUNK_DEF) TRUNK_LIST=$(BUILD)/checks/core_clk.txt \
+	    openroad -no_init -no_splash -exit scripts/trunk_list.tcl > $(BUILD)/checks/logs/trunk.log 2>&1 \
+	    || { tail -5 $(BUILD)/checks/logs/trunk.log; exit 1; }
+	@diff trunk/core_clk.txt $(BUILD)/checks/core_clk.txt > /dev/null \
+	    && echo "trunk: trunk/core_clk.txt matches its generator on $(TRUNK_DEF)" \
+	    || { echo "trunk: trunk/core_clk.txt differs from its generator, regenerate it"; exit 1; }
+
 # Trial metal-only fix
 # Not part of a release: it shows on a scratch copy that a spare inverter
 # pair can go into a net with new wires alone, and is the start of the next
@@ -132,6 +156,22 @@ spares-check: $(LAYOUT_DIR)/4_place.odb
 spare-trial: metal-eco
 	signoff run eco/spare_trial/frl_bridge_spare_trial.toml --only frozen,equiv,rtl,routing \
 	    --out $(BUILD)/signoff/spare-trial -j $(THREADS)
+
+# Clock tree picture
+# The core_clk tree over the final layout, one colour a level, with its gates
+# and the buffers of the macro clock pins
+CLOCK_PICTURE := $(LAYOUT_DIR)/clock_tree.png
+
+.PHONY: clock-picture
+clock-picture: $(CLOCK_PICTURE)
+
+$(CLOCK_PICTURE): $(LAYOUT_DIR)/6_final.def $(LAYOUT_FLOW)/clock_picture.py
+	@echo "clock picture: $@"
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PICTURE_DEF=$< CLOCK_PICTURE_PNG=$@ \
+	    $(PYTHON_EXE) $(LAYOUT_FLOW)/clock_picture.py > $(LAYOUT_DIR)/logs/clock_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/clock_picture.log; exit 1; }
+	@cat $(LAYOUT_DIR)/logs/clock_picture.log
 
 # The committed bump points must match the grid of the final layout
 power-sources-check: $(LAYOUT_DIR)/6_final.def

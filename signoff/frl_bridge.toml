@@ -14,13 +14,12 @@ sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Release 1.1 adds spare cells and keeps the function of release 1.0.
-# make release-base rebuilds release 1.0's final DEF and checks its hash.
+# Release 1.2 rebuilds the core_clk tree and keeps the function, the spare
+# cells and the pins of release 1.1. make release-base rebuilds release
+# 1.1's final DEF and checks its hash.
 [frozen]
-start = "build/release-1.0/6_final.def"
+start = "build/release-1.1/6_final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
-except = ["spare*"]
-reason = "spare cells are laid in for metal-only fixes; their inputs are tied and their outputs unloaded"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -3,6 +3,8 @@
 set ::env(STAGE_INPUT) 5_1_scan
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the scan link exceptions
 set scan_sdc [file join [file dirname [info script]] .. .. constraints func_scan.sdc]
@@ -17,30 +19,150 @@ if {[regexp -nocase {warning} $sdc_messages]} {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Take the macro clock pins off the tree
-# The tree builder would put the six macros on a tree of their own, clocked
-# well before their registers. They are hung on the register tree below.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+# Build the trees of the other clocks
+# They are built first, on the placement that the scan stage left, with the
+# settings of release 1.1, so that the trunk below changes nothing in them.
+clock_tree_synthesis -max_slew 60 -max_skew 35 -clk_nets {sdi_clk frl_clk ring_clk} {*}$cts_options
+estimate_parasitics -placement
+
+# Read the core_clk trunk list
+set trunk_file [file join [file dirname [info script]] .. .. trunk core_clk.txt]
+set trunk {}
+set file [open $trunk_file]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] ne "" && ![string match "#*" $line]} {
+    lappend trunk $line
+  }
+}
+close $file
+puts "clock: [llength $trunk] entries in $trunk_file"
+
+# Place a cell with its centre at a point given in microns
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  set left [expr {round($x * $::dbu - [$master getWidth] / 2.0)}]
+  set bottom [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+}
+
+# Build the trunk
+# Every trunk cell drives a net named after it. The clock gates move to
+# the mean of their registers and take their clock from a tap of their own,
+# and each macro clock pin takes its own buffer.
+set port_net [[$block findBTerm core_clk] getNet]
+set trunk_cells {}
+set taps {}
+set gates {}
+foreach line $trunk {
+  lassign $line kind name master x y driver load
+  set input_net [expr {$driver eq "core_clk" ? $port_net : [$block findNet ${driver}_out]}]
+  if {$input_net eq "NULL"} {
+    error "trunk entry $name: no net $driver"
+  }
+  if {$kind eq "gate"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "trunk entry $name: no such clock gate"
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+    place_at $inst $x $y
+    lappend gates $inst
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      lappend macro_pins [list $iterm [$iterm getNet]]
-      $iterm disconnect
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend trunk_cells $inst
+  if {$kind eq "tap"} {
+    lappend taps [list $net $x $y]
+  }
+  if {$kind eq "macro"} {
+    set macro [$block findInst $load]
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        $iterm disconnect
+        $iterm connect $net
+        set macro_clock_name($macro) [$iterm getMTerm]
+      }
     }
   }
 }
-puts "clock: [llength $macro_pins] macro clock pins taken off the tree"
 
-# Build the trees
-# The slew aim at the slow corner keeps every clock pin under 60 ps at the
-# typical one. The skew limit leaves room in the 80 ps budget for the macro
-# advance. The tree must be built of buffers alone, so that every net of it
-# is in phase with its port, as the macro clock pins below need. The make
-# include gives the option that keeps inverters out.
-clock_tree_synthesis -max_slew 60 -max_skew 35 {*}$cts_options
+# Hang each ungated register on its nearest tap
+set moved 0
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [$inst getName] eq "core_clk_root"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+}
+puts "clock: [llength $trunk_cells] trunk cells, [llength $gates] clock gates moved, $moved registers on [llength $taps] taps"
+
+# Legalize the trunk and fix it
+# The other trees' buffers are held while the trunk is legalized, so that
+# those trees stay as they were built. The builder and the repairs leave
+# fixed, untouchable cells and nets as they are, so the trunk keeps its
+# cells, sizes and places.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [concat $trunk_cells $gates] {
+  $inst setPlacementStatus FIRM
+}
+set trunk_nets {}
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  lappend trunk_nets [[$inst findITerm Y] getNet]
+}
+foreach inst [concat $trunk_cells $gates] {
+  set box [$inst getBBox]
+  puts [format "clock: %-30s %-22s at %7.2f %7.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# Build the leaves below the taps and the gates
+# The trunk sets the arrival at each tap and gate, so the builder only
+# spreads each tap's registers, within the leaf skew of the budget. The
+# tree must be built of buffers alone, so that every net of it is in phase
+# with its port. The make include gives the option that keeps inverters out.
+set leaf_nets {}
+foreach tap $taps {
+  lappend leaf_nets [[lindex $tap 0] getName]
+}
+foreach gate $gates {
+  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -max_slew 60 -max_skew 35 -clk_nets $leaf_nets {*}$cts_options
 
 # Buffer any clock port that still drives sinks itself
 foreach clock [all_clocks] {
@@ -59,6 +181,18 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# Hold every tree's buffers where the builder put them
+# Later legalization then moves repair cells around the trees, not the
+# trees, so that the trees reach routing as they were built.
+set held_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr held_buffers
+  }
+}
+puts "clock: $held_buffers tree buffers held in place"
 
 # Read the arrival of a pin's rising clock edge at one corner
 proc clock_arrival {pin corner} {
@@ -83,156 +217,26 @@ proc macro_advance {macro corner} {
   return [list [expr {$mean - [clock_arrival $clock_pin $corner]}] $mean [llength $arrivals]]
 }
 
-# Join a macro clock pin to a net of the tree, directly or through a buffer
-# of its own
-# The buffer stands beside the net's driver, so that the tree sees one
-# small load and the buffer alone drives the wire to the macro.
-proc hang_macro {macro net buffer_cell} {
-  set iterm [$macro findITerm [$::macro_clock_name($macro) getName]]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $iterm disconnect
-    set driver [$old getFirstOutput]
-    if {$driver ne "NULL" && [string match *_clock_buffer* [[$driver getInst] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $old
-    }
-  }
-  $iterm connect $net
-  if {$buffer_cell ne ""} {
-    set box [[[$net getFirstOutput] getInst] getBBox]
-    set tag [regsub {\..*} [$macro getName] {}]
-    insert_buffer -buffer_cell $buffer_cell -load_pins [list [get_pins [$macro getName]/[$::macro_clock_name($macro) getName]]] \
-      -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
-      -buffer_name ${tag}_clock_buffer -net_name ${tag}_clock
-  }
-  estimate_parasitics -placement
-}
-
-# Count the levels of buffers below a net of the tree
-proc levels_below {net} {
-  set levels 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set levels [expr {max($levels, 1 + [levels_below [[$inst findITerm Y] getNet]])}]
-    }
-  }
-  return $levels
-}
-
-# Find the nets of each tree above its clock gates
-proc ungated_nets {port} {
-  set found {}
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# Hang each macro on the register tree
-# Each macro clock pin joins the ungated net of the tree that brings it
-# nearest 20 ps before the registers that drive its inputs at the fast
-# corner. Hold on the macro inputs then costs one or two delay cells each,
-# and the advance stays inside the skew budget at the slow corner. Nets
-# behind a clock gate are passed over, because the macro must see every
-# edge. The macros' own buffers load the nets they join, so every macro is
-# placed a second time once all are on the tree.
-set advance_target 20.0
+# Report the trunk and the macro advances
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tree_nets [ungated_nets core_clk]
-foreach entry [concat $macro_pins $macro_pins] {
-  lassign $entry iterm clock_net
-  set macro [$iterm getInst]
-  set macro_clock_name($macro) [$iterm getMTerm]
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect $clock_net
-  }
-  set mean [lindex [macro_advance $macro ff] 1]
-
-  # Rank the ways to join each net by the advance they promise
-  # The macro clock pin is a large load, so it joins a net directly only
-  # where that net is a near leaf. Elsewhere a buffer of its own beside the
-  # net's driver isolates it, and the buffer and its wire take about 15 ps
-  # (BUFx10) or 25 ps (BUFx4) and 0.3 ps a micron off the advance at the
-  # driver.
-  set pin_box [$iterm getBBox]
-  set candidates {}
-  foreach net $tree_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_box [[$driver getInst] getBBox]
-    set distance [microns [expr {abs([$driver_box xCenter] - [$pin_box xCenter]) + abs([$driver_box yCenter] - [$pin_box yCenter])}]]
-    set advance [expr {$mean - [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] ff]}]
-    if {$distance < 20 && [levels_below $net] == 0} {
-      lappend candidates [list $net "" [expr {abs($advance - 3 - $advance_target)}]]
-    }
-    if {$distance < 120} {
-      lappend candidates [list $net BUFx10_ASAP7_75t_L [expr {abs($advance - 15 - 0.3 * $distance - $advance_target)}]]
-      lappend candidates [list $net BUFx4_ASAP7_75t_L [expr {abs($advance - 25 - 0.3 * $distance - $advance_target)}]]
-    }
-  }
-
-  # Try the best few
-  # On the second visit the standing join is the first try, so that the
-  # visit can only bring the macro nearer the target.
-  set trials {}
-  set standing [$iterm getNet]
-  if {$standing ne "NULL" && $standing ne $clock_net} {
-    set buffer_cell ""
-    set driver [[$standing getFirstOutput] getInst]
-    if {[string match *_clock_buffer* [$driver getName]]} {
-      set buffer_cell [[$driver getMaster] getName]
-      set standing [[$driver findITerm A] getNet]
-    }
-    lappend candidates [list $standing $buffer_cell -1]
-  }
-  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 9] {
-    lassign $candidate net buffer_cell
-    hang_macro $macro $net $buffer_cell
-    lappend trials [list $net $buffer_cell [lindex [macro_advance $macro ff] 0] [lindex [macro_advance $macro ss] 0]]
-  }
-  if {[llength $trials] == 0} {
-    error "no ungated net of the tree near [$macro getName]"
-  }
-
-  # Keep the try nearest the target
-  # An advance over 30 ps at the slow corner is passed over where another try
-  # stays under it, so that the advance and the registers' own spread of
-  # about 50 ps fit the 80 ps skew budget there.
-  set best ""
-  foreach trial $trials {
-    set fits [expr {[lindex $trial 3] <= 30}]
-    if {$best eq "" || $fits > $best_fits ||
-        ($fits == $best_fits && abs([lindex $trial 2] - $advance_target) < abs([lindex $best 2] - $advance_target))} {
-      set best $trial
-      set best_fits $fits
-    }
-  }
-  hang_macro $macro [lindex $best 0] [lindex $best 1]
-  puts [format "clock: %s on %s%s, %.1f ps ahead at ff, best of %d tries" [$macro getName] [[lindex $best 0] getName] \
-    [expr {[lindex $best 1] ne "" ? " through its own [lindex $best 1]" : ""}] [lindex $best 2] [llength $trials]]
+foreach inst [concat $trunk_cells $gates] {
+  set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set pin [get_pins [$inst getName]/$out]
+  puts [format "clock: %-30s out at %6.1f ps ss %6.1f ps ff" [$inst getName] [clock_arrival $pin ss] [clock_arrival $pin ff]]
 }
-
-# Report the macro advances
-foreach entry $macro_pins {
-  set macro [[lindex $entry 0] getInst]
+foreach macro [array names macro_clock_name] {
   foreach corner {ss ff} {
     lassign [macro_advance $macro $corner] advance mean count
     puts [format "clock: %-18s %s %5.1f ps ahead of %d input registers at %.1f ps" [$macro getName] $corner $advance $count $mean]
   }
+}
+
+# Stop after the tree where only the tree is compared
+# The comparison of two placements reads the tree before any repair.
+if {[info exists ::env(CLOCK_TREE_ONLY)] && $::env(CLOCK_TREE_ONLY) eq "1"} {
+  write_stage 5_2_tree
+  exit
 }
 
 # Time against the tree

@@ -104,12 +104,20 @@ proc measure {} {
 }
 
 # Name the kinds of miss in the sign-off scenes
-proc misses {figures scenes} {
+# Hold counts as missed below the aim of 5 ps, so that the layout leaves
+# that much for the step to sign-off's extraction and for a later fix by
+# metal alone.
+set hold_aim 5.0
+proc misses {figures scenes {hold_floor ""}} {
+  if {$hold_floor eq ""} {
+    set hold_floor $::hold_aim
+  }
   set found {}
   foreach scene $scenes {
     foreach check {setup hold} {
       set worst [dict get $figures $scene ${check}_worst]
-      if {$worst ne "" && $worst < 0} {
+      set aim [expr {$check eq "hold" ? $hold_floor : 0.0}]
+      if {$worst ne "" && $worst < $aim} {
         lappend found $check
       }
     }
@@ -167,8 +175,8 @@ set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_
 
 # Repair in rounds
 # A round repairs only the kinds that miss, so a clean layout is written
-# unchanged. The 3 ps hold margin covers the step from estimated wires on
-# the new nets to extracted ones, and the picosecond or so by which
+# unchanged. The 3 ps over the hold aim cover the step from estimated wires
+# on the new nets to extracted ones, and the picosecond or so by which
 # sign-off's own extraction reads hold differently.
 set after $before
 set round 0
@@ -189,7 +197,7 @@ while {[llength $missed] > 0 && $round < 3} {
     repair_timing -setup -setup_margin 0 {*}$setup_options
   }
   if {"hold" in $missed} {
-    repair_timing -hold -hold_margin 3 {*}$hold_options
+    repair_timing -hold -hold_margin [expr {$hold_aim + 3.0}] {*}$hold_options
   }
 
   # Legalize the new and resized cells alone
@@ -276,15 +284,17 @@ foreach scene $scenes {
   lappend lines {*}[figure_rows $before $scene before] {*}[figure_rows $after $scene after]
 }
 lappend lines "repair rounds $round, cells added $added, resized $resized, removed $removed"
-lappend lines "misses left: [expr {[llength $missed] ? $missed : "none"}]"
+lappend lines "under the aims: [expr {[llength $missed] ? $missed : "none"}]"
 set report [open $stage_base.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
 # Stop on any miss that is left
-if {[llength $missed] > 0} {
-  error "the ECO left misses: $missed"
+# Hold between 0 and the aim is reported above and does not stop the flow.
+set failed [misses $after $scenes 0.0]
+if {[llength $failed] > 0} {
+  error "the ECO left misses: $failed"
 }
 
 write_stage 5_5_eco

@@ -28,6 +28,24 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 if {$step eq "global"} {
 
+  # Keep the core_clk trunk on M5 to M7 at double width and spacing
+  # The trunk cells are named after the clock, and the tree builder's own
+  # buffers are not. The make include gives the command that holds a net to
+  # its layers.
+  source $::env(LAYOUT_HOOKS)
+  set trunk_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match core_clk_* [$inst getName]]} {
+      lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  route_on_layers $trunk_nets M5-M7
+  puts "route: [llength $trunk_nets] trunk nets on M5 to M7"
+
   # Route on the gcell grid
   # The router stops on any overflow and leaves its congestion map behind.
   global_route -congestion_report_file [file join $::env(LAYOUT_DIR) 5_3_groute_congestion.rpt]

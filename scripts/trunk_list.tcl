@@ -1,0 +1,287 @@
+# core_clk trunk list
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source [file join $root flow lib.tcl]
+read_kit_lefs
+read_def $::env(TRUNK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "trunk: reading the core_clk sinks of $::env(TRUNK_DEF)"
+
+# Trunk shape
+# The root stands at the pin. It feeds the hub, in the free column between
+# the reassembly stack and the staging macros, and the two clock gate taps.
+# The hub feeds four branches: one in each channel of the stack, one in the
+# column and one over the lanes. Each branch feeds the register taps of its
+# area and the buffers at the macro clock pins. Every ungated register
+# hangs below root, hub, branch and tap, and every gated one below root,
+# gate tap, clock gate and the buffer after it.
+set hub {146 61.5 BUFx24_ASAP7_75t_L}
+set root_master BUFx16f_ASAP7_75t_L
+set branches {
+  west_a BUFx16f_ASAP7_75t_L
+  west_b BUFx16f_ASAP7_75t_L
+  column BUFx16f_ASAP7_75t_L
+  east   BUFx16f_ASAP7_75t_L
+}
+
+# Register taps
+# Each tap starts at its seed and moves to the mean of the registers
+# nearest to it. Taps are all of one size, so that the leaves below them
+# take the same time for the same load. A tap whose leaves finish early
+# gets a delay buffer ahead of it, sized from the budget.
+set tap_master BUFx16f_ASAP7_75t_L
+set seeds {
+  west     west_a  22  60 -
+  a_north  west_a  62  90 -
+  a_south  west_a  62  38 -
+  b_north  west_b 116  84 -
+  b_south  west_b 100  14 -
+  column   column 152  70 BUFx2_ASAP7_75t_L
+  e_1      east   225 100 BUFx8_ASAP7_75t_L
+  e_2      east   225  72 BUFx8_ASAP7_75t_L
+  e_3      east   225  45 BUFx4_ASAP7_75t_L
+  e_4      east   225  18 BUFx4_ASAP7_75t_L
+}
+set lloyd_rounds 6
+
+# Gate taps and macro buffers, each with its own delay buffer where the
+# budget asks for one
+set gate_taps {
+  u_staging.u_clock_gate.u_icg hub  BUFx8_ASAP7_75t_L -
+  u_packer.u_clock_gate.u_icg  root BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
+}
+set macro_buffers {
+  u_rb0.u_macro    west_a BUFx4_ASAP7_75t_L -
+  u_rb2.u_macro    west_a BUFx4_ASAP7_75t_L -
+  u_rb1.u_macro    west_b BUFx4_ASAP7_75t_L -
+  u_rb3.u_macro    west_b BUFx4_ASAP7_75t_L -
+  u_stage0.u_macro hub    BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  u_stage1.u_macro hub    BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Collect the sinks
+# Registers on the port net are ungated. Each clock gate's registers are
+# the sinks behind its output.
+set port [$block findBTerm core_clk]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  error "no core_clk port net"
+}
+set ungated {}
+set gates [dict create]
+set macro_pins [dict create]
+foreach iterm [[$port getNet] getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set macro_pins [$inst getName] $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    set gated {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend gated [center_of [$load getInst]]
+      }
+    }
+    dict set gates [$inst getName] $gated
+  } elseif {[$iterm isInputSignal]} {
+    lappend ungated [center_of $inst]
+  }
+}
+puts "trunk: [llength $ungated] ungated registers, [dict size $gates] clock gates, [dict size $macro_pins] macro clock pins"
+if {[dict size $gates] != 2 || [dict size $macro_pins] != 6} {
+  error "expected 2 clock gates and 6 macros on core_clk"
+}
+
+# Keep-outs: macros with their halo
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] / double($dbu) - 2.5}] [expr {[$box yMin] / double($dbu) - 1.5}] \
+      [expr {[$box xMax] / double($dbu) + 2.5}] [expr {[$box yMax] / double($dbu) + 1.5}]]
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {[$core yMin] / double($dbu) + 0.5}] \
+  [expr {[$core xMax] / double($dbu) - 1.0}] [expr {[$core yMax] / double($dbu) - 0.5}]]
+
+# Move a point to the nearest place in the core clear of the keep-outs
+proc is_clear {x y} {
+  lassign $::core_box cx0 cy0 cx1 cy1
+  if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} {
+    return 0
+  }
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clear_point {x y} {
+  for {set step 0} {$step <= 160} {incr step} {
+    for {set dx [expr {-$step}]} {$dx <= $step} {incr dx} {
+      set dy [expr {$step - abs($dx)}]
+      foreach sign {-1 1} {
+        set px [expr {$x + 0.5 * $dx}]
+        set py [expr {$y + 0.5 * $sign * $dy}]
+        if {[is_clear $px $py]} {
+          return [list $px $py]
+        }
+      }
+    }
+  }
+  error "no free place near $x $y"
+}
+
+# Place the ungated taps
+# Each round gives every register to its nearest tap and moves each tap
+# to the mean of its registers.
+set tap_names {}
+set tap_xy [dict create]
+set tap_branch [dict create]
+set tap_delay [dict create]
+foreach {name branch x y delay} $seeds {
+  lappend tap_names $name
+  dict set tap_xy $name [list $x $y]
+  dict set tap_branch $name $branch
+  dict set tap_delay $name $delay
+}
+proc nearest_tap {x y} {
+  set best ""
+  foreach name $::tap_names {
+    lassign [dict get $::tap_xy $name] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+for {set round 0} {$round < $lloyd_rounds} {incr round} {
+  set sums [dict create]
+  foreach point $ungated {
+    lassign $point x y
+    set name [nearest_tap $x $y]
+    if {![dict exists $sums $name]} {
+      dict set sums $name [list 0 0.0 0.0]
+    }
+    lassign [dict get $sums $name] count sx sy
+    dict set sums $name [list [incr count] [expr {$sx + $x}] [expr {$sy + $y}]]
+  }
+  foreach name $tap_names {
+    if {![dict exists $sums $name]} {
+      error "tap $name has no registers"
+    }
+    lassign [dict get $sums $name] count sx sy
+    dict set tap_xy $name [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  }
+}
+set tap_count [dict create]
+foreach point $ungated {
+  dict incr tap_count [nearest_tap {*}$point]
+}
+
+# Place each branch at the mean of its taps, weighted by their registers
+set branch_xy [dict create]
+foreach {branch master} $branches {
+  set count 0
+  set sx 0.0
+  set sy 0.0
+  foreach name $tap_names {
+    if {[dict get $tap_branch $name] eq $branch} {
+      lassign [dict get $tap_xy $name] x y
+      set weight [dict get $tap_count $name]
+      incr count $weight
+      set sx [expr {$sx + $weight * $x}]
+      set sy [expr {$sy + $weight * $y}]
+    }
+  }
+  dict set branch_xy $branch [clear_point [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Write the list
+set lines {}
+# Write a delay buffer ahead of a cell, where one is asked for, and
+# return the net that the cell takes
+proc delay_entry {name masters xy driver} {
+  set index 0
+  foreach master $masters {
+    if {$master eq "-"} {
+      continue
+    }
+    incr index
+    lassign $xy x y
+    entry delay ${name}_delay$index $master [list [expr {$x - 1.5 * ($index - 1)}] $y] $driver
+    set driver ${name}_delay$index
+  }
+  return $driver
+}
+
+proc entry {kind name master xy driver {load -}} {
+  lassign [clear_point {*}$xy] x y
+  lappend ::lines [format "%-8s %-26s %-22s %8.3f %8.3f %-22s %s" $kind $name $master $x $y $driver $load]
+}
+set port_box [$port getBBox]
+set port_xy [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$port_box yMax] / double($dbu) + 1.0}]]
+entry root core_clk_root $root_master $port_xy core_clk
+entry hub core_clk_hub [lindex $hub 2] [lrange $hub 0 1] core_clk_root
+foreach {branch master} $branches {
+  entry branch core_clk_$branch $master [dict get $branch_xy $branch] core_clk_hub
+}
+foreach name $tap_names {
+  set driver core_clk_[dict get $tap_branch $name]
+  lassign [dict get $tap_xy $name] x y
+  set driver [delay_entry core_clk_tap_$name [dict get $tap_delay $name] [list [expr {$x - 1.5}] $y] $driver]
+  entry tap core_clk_tap_$name $tap_master [list $x $y] $driver [dict get $tap_count $name]
+}
+
+# Put each clock gate at the mean of its registers, fed by a tap beside it
+dict for {gate points} $gates {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  set gate_xy [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  set unit [lindex [split $gate .] 0]
+  set tap_name core_clk_gate_[string range $unit 2 end]
+  foreach {name driver master delay} $gate_taps {
+    if {$name eq $gate} {
+      break
+    }
+  }
+  set tap_xy [list [expr {[lindex $gate_xy 0] - 2.0}] [lindex $gate_xy 1]]
+  set driver [delay_entry $tap_name $delay [list [expr {[lindex $gate_xy 0] - 3.5}] [lindex $gate_xy 1]] core_clk_$driver]
+  entry gatetap $tap_name $master $tap_xy $driver
+  entry gate $gate - $gate_xy $tap_name $count
+}
+
+# Put each macro buffer beside its macro's clock pin
+foreach {macro branch master delay} $macro_buffers {
+  set box [[dict get $macro_pins $macro] getBBox]
+  set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set unit [lindex [split $macro .] 0]
+  set name core_clk_macro_[string range $unit 2 end]
+  set driver [delay_entry $name $delay $point core_clk_$branch]
+  entry macro $name $master $point $driver $macro
+}
+
+set file [open $::env(TRUNK_LIST) w]
+puts $file "# Generated by scripts/trunk_list.tcl (make trunk) from the scan-stage layout, do not edit"
+puts $file "# kind name master x_um y_um driver load (registers of a tap or gate, or the macro)"
+puts $file [join $lines \n]
+close $file
+puts "trunk: wrote [llength $lines] entries to $::env(TRUNK_LIST)"
+foreach line $lines {
+  puts "trunk: $line"
+}

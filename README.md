@@ -134,10 +134,11 @@ came out between -12 and +10 ps instead of the planned 20 ps.
 ## Building
 
 You need the machine's EDA tools (the sign-off command `signoff`, OpenROAD,
-OpenSTA, Yosys, Verilator, KLayout and the synthesis, layout, simulation and
-equivalence tools that [tools/README.rst](tools/README.rst) lists) and the
-ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Make `build/` a link to a
-folder with some 10 GB free, or let make create it.
+OpenSTA, Yosys, SymbiYosys with Z3, Verilator, KLayout and the synthesis,
+layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) lists) and the ASAP7 platform in
+`$FLOW_HOME/platforms/asap7`. Make `build/` a link to a folder with some
+10 GB free, or let make create it.
 
 | Command | What it does |
 |---|---|
@@ -154,6 +155,8 @@ folder with some 10 GB free, or let make create it.
 | `make release-base` | rebuild release 1.0's final DEF and check its hash |
 | `make spare-trial` | the trial metal-only fix on a scratch copy, with its sign-off (`make metal-eco METAL_ECO_EDITS=...` for a real one) |
 | `make unit-spread` | where each link's ingress registers lie, its sdi_clk tree and its wire |
+| `make gate-proof` | the property proof that no register behind the staging clock gate changes while the gate is closed, with its covers ([runs/r17-gate-proof.rst](runs/r17-gate-proof.rst)) |
+| `make clock-picture` | draw the core_clk tree over the final layout in `build/layout/clock_tree.png`, one colour a level, and check that it reaches the six macro clock pins |
 
 The sign-off command is the project's sign-off. Only its verdict SIGNOFF PASS
 counts as signed off. The project's own scripts cover only what it does not
