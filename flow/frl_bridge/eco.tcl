@@ -63,6 +63,21 @@ proc limit_violations {scene kind} {
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 
+# Worst hold slack through each scan port in one scene
+proc scan_port_holds {scene} {
+  set holds [dict create]
+  foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set name [get_full_name $port]
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths -scene $scene -path_delay min $side $port -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no hold path through $name in $scene"
+    }
+    dict set holds $name [get_property [lindex $paths 0] slack]
+  }
+  return $holds
+}
+
 # Measure slack and limits in every scene
 # The limit counts are held against the timer's own totals, so that a
 # report that was not understood cannot pass.
@@ -91,6 +106,9 @@ proc measure {} {
     foreach kind {slew capacitance fanout} {
       dict set figures $name $kind [limit_violations $name $kind]
     }
+    if {[string match shift_* $name]} {
+      dict set figures $name scan_ports [scan_port_holds $name]
+    }
   }
   foreach {kind total} [list slew [sta::max_slew_violation_count] \
                           capacitance [sta::max_capacitance_violation_count] \
@@ -108,6 +126,14 @@ proc measure {} {
 # that much for the step to sign-off's extraction and for a later fix by
 # metal alone.
 set hold_aim 5.0
+
+# Scan port hold aim
+# In shift mode the scan ports count from one core_clk register, so a scan
+# port path whose hold slack at FF is small sets how closely the chip must
+# drive the four clock ports (make shift-clock-window). Each scan port keeps
+# 35 ps of hold in shift mode, which leaves a window of about 30 ps on
+# sign-off's parasitics.
+set scan_port_hold 35.0
 proc misses {figures scenes {hold_floor ""}} {
   if {$hold_floor eq ""} {
     set hold_floor $::hold_aim
@@ -124,6 +150,13 @@ proc misses {figures scenes {hold_floor ""}} {
     foreach kind {slew capacitance fanout} {
       if {[dict get $figures $scene $kind] > 0} {
         lappend found $kind
+      }
+    }
+    if {$hold_floor > 0 && [dict exists $figures $scene scan_ports]} {
+      dict for {port slack} [dict get $figures $scene scan_ports] {
+        if {$slack < $::scan_port_hold} {
+          lappend found scan_ports
+        }
       }
     }
   }
@@ -173,6 +206,34 @@ puts "eco: misses [expr {[llength $missed] ? $missed : "none"}]"
 set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 
+# Delay the scan ports that are short of their hold aim
+# One BUFx2 with its wire gives about 10 ps at FF, so a port takes one buffer
+# for every 8 ps that it lacks, counted at the worst shift scene.
+proc pad_scan_ports {figures} {
+  set lacking [dict create]
+  foreach scene [dict keys $figures] {
+    if {![dict exists $figures $scene scan_ports]} {
+      continue
+    }
+    dict for {port slack} [dict get $figures $scene scan_ports] {
+      set short [expr {$::scan_port_hold - $slack}]
+      if {$short > 0 && (![dict exists $lacking $port] || $short > [dict get $lacking $port])} {
+        dict set lacking $port $short
+      }
+    }
+  }
+  dict for {port short} $lacking {
+    set count [expr {int(ceil($short / 8.0))}]
+    set bterm [[ord::get_db_block] findBTerm $port]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$bterm getNet]
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold -net_name hold_net
+    }
+    puts [format "eco: %s short of its hold aim by %.1f ps, %d buffers" $port $short $count]
+  }
+  estimate_parasitics -placement
+}
+
 # Repair in rounds
 # A round repairs only the kinds that miss, so a clean layout is written
 # unchanged. The 3 ps over the hold aim cover the step from estimated wires
@@ -198,6 +259,9 @@ while {[llength $missed] > 0 && $round < 3} {
   }
   if {"hold" in $missed} {
     repair_timing -hold -hold_margin [expr {$hold_aim + 3.0}] {*}$hold_options
+  }
+  if {"scan_ports" in $missed} {
+    pad_scan_ports $after
   }
 
   # Legalize the new and resized cells alone
@@ -282,6 +346,13 @@ dict for {name master} $masters_before {
 set lines [list "== 5_5_eco" "slacks and totals in ps, limits as counts of pins" $header]
 foreach scene $scenes {
   lappend lines {*}[figure_rows $before $scene before] {*}[figure_rows $after $scene after]
+}
+foreach scene $scenes {
+  if {[dict exists $after $scene scan_ports]} {
+    set sorted [lsort -stride 2 -index 1 -real [dict get $after $scene scan_ports]]
+    lassign $sorted port worst
+    lappend lines [format "scan ports, worst hold in %s after: %.1f ps (%s), aim %.0f ps" $scene $worst $port $scan_port_hold]
+  }
 }
 lappend lines "repair rounds $round, cells added $added, resized $resized, removed $removed"
 lappend lines "under the aims: [expr {[llength $missed] ? $missed : "none"}]"
