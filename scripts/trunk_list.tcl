@@ -48,7 +48,7 @@ set lloyd_rounds 6
 # Gate taps and macro buffers, each with its own delay buffer where the
 # budget asks for one
 set gate_taps {
-  u_staging.u_clock_gate.u_icg hub  BUFx8_ASAP7_75t_L -
+  u_staging.u_clock_gate.u_icg root BUFx8_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   u_packer.u_clock_gate.u_icg  root BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 }
 set macro_buffers {

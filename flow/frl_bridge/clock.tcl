@@ -155,6 +155,8 @@ estimate_parasitics -placement
 # spreads each tap's registers, within the leaf skew of the budget. The
 # tree must be built of buffers alone, so that every net of it is in phase
 # with its port. The make include gives the option that keeps inverters out.
+# The leaves are LVT, the block's default flavour. Left to itself the
+# builder took SLVT for most of them, which doubled their internal power.
 set leaf_nets {}
 foreach tap $taps {
   lappend leaf_nets [[lindex $tap 0] getName]
@@ -162,7 +164,11 @@ foreach tap $taps {
 foreach gate $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-clock_tree_synthesis -max_slew 60 -max_skew 35 -clk_nets $leaf_nets {*}$cts_options
+set leaf_buffers {}
+foreach size {4 5 6f 8 10 12 12f 16f 24} {
+  lappend leaf_buffers BUFx${size}_ASAP7_75t_L
+}
+clock_tree_synthesis -max_slew 60 -max_skew 35 -buf_list $leaf_buffers -clk_nets $leaf_nets {*}$cts_options
 
 # Buffer any clock port that still drives sinks itself
 foreach clock [all_clocks] {
