@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each fault below was shown with a failing
 case. A second set of cases (rows 16 to 19) was found later by reading the
-plan. The fix is in ``plan.rst`` and ``interface.rst``. The column
-"Covered by" names the testbench run (``+test=NAME``) or flow step for the
-row, and the last column gives its result on release run r16 of release
-1.1 (``runs/r16-release.rst``).
+plan, and the plan of release 1.2's core_clk tree was reviewed the same way
+(rows 20 to 24). The fix is in ``plan.rst`` and ``interface.rst``. The
+column "Covered by" names the testbench run (``+test=NAME``) or flow step
+for the row, and the last column gives its result on release run r22 of
+release 1.2 (``runs/r22-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +186,55 @@ row, and the last column gives its result on release run r16 of release
        the chip's clock controller and the test patterns.
      - ``integration.rst`` (not testable in the block, open)
      - Not testable in the block. Open.
+   * - 20
+     - The tree was to be tested on release 1.1's placement with the spares
+       taken out. The spare flops' clocks are tied, so they are not sinks,
+       every sink stays where legalization moved it, and the old clock stage
+       would pass.
+     - serious
+     - The clock stage runs on release 1.0's scan-stage database and on
+       release 1.1's, and the trees are compared before repair. The old
+       stage is shown to fail first.
+     - ``make clock-swing`` (``runs/r20-two-placements.rst``)
+     - Old stage failed (11 ps of skew, 70 ps of insertion apart); the
+       written trunk within 4.0 and 1.0 ps, every trunk cell equal.
+   * - 21
+     - Mutant 15 was to be caught by a testbench assertion on the staging
+       clock gate, but the bench may not reach inside the design, the gated
+       clock reaches no port, and the RTL is locked.
+     - minor
+     - The mutant's equivalence rests on a committed property check of
+       staging, seen to fail on a copy without a hold term.
+     - ``make gate-proof`` (``runs/r17-gate-proof.rst``)
+     - Proved and covered.
+   * - 22
+     - The skew counts the macro clock pins, and the planned lead of 20 ps
+       at FF grows to about 34 ps at SS, which left 26 ps of a 60 ps skew
+       aim for the registers.
+     - serious
+     - The lead is chosen in the budget per level, about 15 ps at FF, and
+       measured per macro on the final layout.
+     - ``doc/plan.rst`` (Core clock tree), ``runs/r19-core-clk-trunk.rst``
+     - Leads 11.2 to 15.6 ps at FF and 14.2 to 26.0 ps at SS; skew 42.6 ps
+       at SS.
+   * - 23
+     - Every aim of the release could be listed away as missed.
+     - serious
+     - core_clk skew, insertion and FF hold no worse than release 1.1 at
+       every corner, the other domains no worse, and the two-placement test
+       are gates; only the further aims may be listed.
+     - ``make clock-tree`` and sign-off slack beside release 1.1's
+       (``runs/r19-core-clk-trunk.rst``)
+     - core_clk and FF hold better at every corner; 8 of the other
+       domains' 24 figures worse by 0.2 to 1.1 ps, listed.
+   * - 24
+     - In shift mode one test clock drives all four trees, so a skew figure
+       per clock means nothing there.
+     - minor
+     - The tree aims hold in func mode only; shift is judged by its hold
+       slack and the shift clock window.
+     - sign-off slack in shift mode, ``make shift-clock-window``
+     - +7.9 ps of hold at FF; window 49 ps.
 
 Mutant survivors
 ----------------

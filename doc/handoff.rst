@@ -9,15 +9,17 @@ as 4:2:0 quads, and sends them as 18-bit characters with RS(255,251) parity
 on four FRL lanes (4 x 36 bits, frl_clk at 277.78 MHz) on its east edge. The
 core runs at 1.0625 GHz. A 50 MHz register ring on the north edge configures
 it and loads its packets into two 64x256 staging macros. The die is
-246.24 x 123.12 um with 42,899 placed cells, 897 of them spare cells for
+246.24 x 123.12 um with 43,126 placed cells, 897 of them spare cells for
 metal-only fixes, and six macros.
 
-This is release 1.1. Every figure below comes from release run r16 at
-commit 8c58e25, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, which gave SIGNOFF PASS with every one of the project's own checks
-passing. Release 1.1 has the RTL and the function of release 1.0 (commit
-92068af), which the sign-off command's frozen check confirmed against the
-1.0 layout.
+This is release 1.2. Every figure below comes from release run r22, a
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which gave
+SIGNOFF PASS with every one of the project's own checks passing. Release 1.2
+has the RTL, the function, the placement and the spare
+cells of release 1.1 (commit 8c58e25), which the sign-off command's frozen
+check confirmed against the 1.1 layout, and a core_clk tree built to a
+plan: 42.6 ps of skew and 288.2 ps of insertion at SS, against 79.1 and
+330.0 ps in release 1.1.
 
 Views
 -----
@@ -48,8 +50,8 @@ describes each one and what the chip must provide.
      - spare cells as placed, equal to the list in ``spares/``
 
 ``make handoff-check`` reads the views in a fresh timer session for each
-mode and corner. On this layout they read within 5.3 ps of sign-off's setup
-slack and 2.4 ps of its hold slack.
+mode and corner. On this layout they read within 6.0 ps of sign-off's setup
+slack and 0.9 ps of its hold slack.
 
 Spare cells
 -----------
@@ -70,9 +72,9 @@ Hold buffers
      - Area
      - Share of standard-cell area
      - Limit
-   * - 3,429
-     - 287.2 um2 of 6,860.9 um2
-     - 4.19%
+   * - 3,554
+     - 298.2 um2 of 6,899.4 um2
+     - 4.32%
      - under 8%
 
 The count is of the cells that hold repair inserted (``make hold-share``).

@@ -69,8 +69,8 @@ register behind a clock gate would be clocked.
 mode and corner and fails on a missing or broken view, a warning about an
 object, an unconstrained endpoint or a negative slack. It prints the worst
 slacks beside those of the sign-off run on the same GDS. On the release
-layout (run r16) the views read setup slack within 5.3 ps and hold slack
-within 2.4 ps of sign-off's, which extracts its own parasitics. On an
+layout (run r22) the views read setup slack within 6.0 ps and hold slack
+within 0.9 ps of sign-off's, which extracts its own parasitics. On an
 earlier layout, with sign-off's SPEF in place of frl_bridge.spef, the two
 agreed to 0.1 ps at SS in functional mode.
 
@@ -180,19 +180,20 @@ Shift clock
 -----------
 
 During shift, each of the four clock ports must see the tester clock within
-29 ps of every other port, measured at the block's pins. The bound is set by
+49 ps of every other port, measured at the block's pins. The bound is set by
 the hold budgets of the scan ports, which count from the block's mean clock
-arrival, a core_clk macro clock pin on this layout. scan_out[14], the end of
-a ring_clk chain, fails first when ring_clk is early or core_clk late. The
-scan links between domains pass through lockup latches and tolerate about
-4.4 ns, which is why frl_clk, whose chains reach no scan port, can move much
-further. Release 1.0 allowed 30 ps. The clock tree of release 1.1 differs
-at its top, which took 1 ps off.
+arrival, a core_clk macro clock pin on this layout. scan_in[15], which
+starts a ring_clk chain, fails first when core_clk is early or ring_clk
+late, and scan_out[15] when ring_clk is early or core_clk late. The scan
+links between domains pass through lockup latches and tolerate about 4.4 ns,
+which is why frl_clk, whose chains reach no scan port, can move much further.
+Every scan port keeps 35 ps of hold in shift mode, which the layout's ECO
+stage pads where needed. Releases 1.0 and 1.1 allowed 30 and 29 ps.
 
 The table gives how far one port can move with the other three balanced.
 Each figure is the smallest at FF and SS, with the layout flow's parasitics
-(run r16) and with those that sign-off extracts (run r15, the same layout).
-You can derive the figures again for a new layout with
+and, in brackets, with those that sign-off extracts (release run r22). You
+can derive the figures again for a new layout with
 ``make shift-clock-window``.
 
 .. list-table::
@@ -203,21 +204,21 @@ You can derive the figures again for a new layout with
      - Late by at most (ps)
      - Limiting path
    * - core_clk
-     - 45
-     - 29
-     - scan_in[5] hold; scan_out[14] hold
+     - 49 (51)
+     - 61 (61)
+     - scan_in[15] hold; scan_out[15] hold
    * - sdi_clk
-     - 62
-     - 45
+     - 61 (66)
+     - 49 (51)
      - scan_out[3] hold; scan_in[5] hold
    * - frl_clk
-     - 4,411
-     - 4,595
+     - 4,539 (4,538)
+     - 4,643 (4,643)
      - lockup latch setup (scan_lockup_core_frl, scan_lockup_frl_ring)
    * - ring_clk
-     - 29
-     - 49
-     - scan_out[14] hold; scan_in[15] hold
+     - 62 (61)
+     - 51 (51)
+     - scan_out[15] hold; scan_in[15] hold
 
 Sink requirements
 -----------------
@@ -273,8 +274,8 @@ The LEF and the pin files stay as they are.
 Power
 -----
 
-The block draws 48.9 mW at the workload (run r16), of which the six macros'
-3 mW each and their Liberty power make 36.0 mW. The macro figures rest on
+The block draws 49.6 mW at the workload (run r22), of which the six macros'
+3 mW each and their Liberty power make 36.0 mW and the clock trees 3.9 mW. The macro figures rest on
 the fakeram's typical-only model, so power and drop are estimates.
 
 The supply pins are the M9 straps, 2 um wide at a 25 um pitch. Sign-off
@@ -285,9 +286,9 @@ written by ``scripts/power_sources.py``). VDD then has two rows over the
 block and VSS three. Place the chip's bumps the same way, or time the drop
 again with your own bump plan.
 
-With these bumps the block's own static drop is 1.70% on VDD and 1.51% on
-VSS (run r16), against its limit of 2% of 0.7 V per rail. The drops of the
+With these bumps the block's own static drop is 1.74% on VDD and 1.49% on
+VSS (run r22), against its limit of 2% of 0.7 V per rail. The drops of the
 levels add, so the chip's drop from its supply to these bumps comes on top.
-If the chip's budget per rail is 2% in all, the block leaves it 0.30 points
-on VDD and 0.49 on VSS. A wider budget at chip level, or a third VDD bump
+If the chip's budget per rail is 2% in all, the block leaves it 0.26 points
+on VDD and 0.51 on VSS. A wider budget at chip level, or a third VDD bump
 row over the reassembly stack, would give more room.

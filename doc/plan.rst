@@ -790,9 +790,9 @@ Clock, hold and scan
 --------------------
 
 Hold dominates this block. The macros' clock pins are hung on the register
-tree to arrive about 20 ps before the registers that drive their inputs at FF,
-inside the 80 ps skew budget, and their 55 ps hold is met with one or two delay
-cells per macro input (about 2% of cell area). Scan links take about 4% and
+tree to arrive ahead of the registers that drive their inputs (Core clock
+tree below), inside the 80 ps skew budget, and their 55 ps hold is met with
+one or two delay cells per macro input where the advance is not enough. Scan links take about 4% and
 the SDI inputs, which have a 0 ps minimum input delay, under 1%. The estimate
 of 6 to 7% stays under the 8% hold-buffer budget. Crossings are excluded from
 hold in both modes.
@@ -810,6 +810,156 @@ whose tree lies after the mean of all four. After detailed routing, an ECO
 stage times both modes at SS, TT and FF on extracted wires and repairs what
 is left by sizing and buffering with incremental routing. The closing run
 r10 measured 4.64% of hold buffers, and release 1.1 (run r16) 4.19%.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+core_clk reaches 6,084 registers and the six macro clock pins. The sinks
+lie in five clusters along the data flow, and the tree follows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Registers
+     - Mean x, y (um)
+     - Spread x, y (um, s.d.)
+   * - deskew and the ingress read sides (both channels, the rows around
+       the stack)
+     - 1,346
+     - 70.0, 84.0
+     - 27.3, 29.2
+   * - raster (south row under the stack)
+     - 562
+     - 98.5, 23.3
+     - 21.9, 8.2
+   * - command, config and status synchronizers, core control (free column)
+     - 352
+     - 153.7, 64.8
+     - 6.8, 28.7
+   * - staging, behind its clock gate
+     - 541
+     - 164.3, 53.6
+     - 6.5, 22.2
+   * - packer, behind its clock gate
+     - 955
+     - 174.4, 59.5
+     - 27.7, 23.3
+   * - lane FIFO write sides (east band)
+     - 2,328
+     - 224.6, 56.6
+     - 10.9, 22.0
+
+The reassembly macros' clock pins sit on their top edges at y 103.6 um
+(x 52.5, 72.5, 106.0 and 126.0 um), and the staging macros' on their west
+edges at x 167.0 um (y 120.8 and 48.8 um).
+
+The top of the tree is written in ``trunk/core_clk.txt``, which
+``scripts/trunk_list.tcl`` (``make trunk``) derives from the scan-stage
+layout, as the spare list is derived. The clock stage builds it before the
+tree builder runs, fixes its cells and keeps them from repair:
+
+* The root (BUFx16f) stands at the core_clk pin and feeds the hub, the two
+  clock gate taps and nothing else.
+* The hub (BUFx24) stands in the free column between the reassembly stack
+  and the staging macros, at x 146 um and mid-height, and feeds four
+  branches (BUFx16f): one in channel A, one in channel B, one in the free
+  column and one over the lanes. Each branch stands at the mean of its
+  taps, weighted by their registers.
+* Ten register taps (BUFx16f), each at the mean of the registers nearest to
+  it: three under the channel A branch (the ingress band, the north and the
+  south of the channel), two under channel B's, one in the free column and
+  four over the lanes. Every ungated register hangs on its nearest tap, so
+  it sits below root, hub, branch and tap.
+* The clock gates of staging and packer move to the mean of the registers
+  they gate and take their clock from a tap of their own (BUFx8) beside
+  them, fed from the root. Below a gate the builder places one buffer and
+  then the gate's leaves, so a gated register also sits below four cells
+  from the root.
+* Each macro clock pin has its own BUFx4 at the pin, fed from the branch of
+  its channel (the reassembly macros) or from the hub (the staging macros).
+
+The tree builder then builds only the leaves below each tap and gate, from
+LVT buffers, with a skew aim of 35 ps that includes its reserve for routing
+(its own leaves came out 1 to 10 ps wide). The trunk routes on M5 to M7 at
+double width and spacing, over the macros where it must. sdi_clk, frl_clk
+and ring_clk are built before the trunk, as release 1.1 built them, and
+every tree's buffers stay where the builder put them.
+
+The budget at SS, with the wires estimated from placement as the clock
+stage sees them, and the delay buffers that balance it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Output at SS (ps)
+     - Output at FF (ps)
+   * - port and root
+     - BUFx16f at the pin
+     - 82
+     - 37
+   * - hub
+     - BUFx24
+     - 138
+     - 76
+   * - branch
+     - BUFx16f
+     - 179 to 205
+     - 103 to 124
+   * - tap, with its delay buffer where one is written
+     - BUFx16f; BUFx2, BUFx4 or BUFx8 ahead of the column and lane taps
+     - 229 to 263
+     - 131 to 160
+   * - registers below the taps, means
+     - two builder levels, one where the builder finds it enough
+     - 286 to 310
+     - 167 to 189
+   * - clock gates
+     - delay buffers, gate tap, clock gate
+     - 175 to 192
+     - 97 to 105
+   * - registers below the gates, means
+     - three builder levels
+     - 297 to 299
+     - 166 to 170
+   * - macro clock pins
+     - delay buffers where written, BUFx4 at the pin
+     - 277 to 288
+     - 158 to 175
+
+The register window of about 25 ps and the macro advance set the skew.
+Each macro's clock arrives ahead of the registers that drive its inputs,
+because a fakeram input needs 55 ps of hold plus the 8 ps of uncertainty
+and its input register gives only about 50 ps of clock-to-output and wire
+at FF, so every picosecond of advance saves delay cells on some of its
+1,100 inputs. An advance grows by about 1.7 times from FF to SS and adds to
+the skew there, so it is held to about 15 ps at FF (25 ps at SS), which
+keeps the skew at SS under 60 ps with the register window. The reassembly
+macros take their buffer straight from their branch, which gives that
+advance against the deskew registers of their channel. The staging macros,
+whose inputs come from the staging registers behind their gate, take three
+BUFx2 ahead of their buffer. The delay buffers ahead of the column and lane
+taps keep the packer's inputs from the free column and the raster no
+earlier than the packer, so that those paths need little hold padding, and
+keep the pacing path from core control into the packer at a small positive
+skew, because it is the longest path in the block.
+
+The layout gives 42.6 ps of skew and 288.2 ps of insertion at SS on the
+flow's own parasitics, 29.7 and 24.9 ps of skew at TT and FF, and the same
+tree on release 1.0's placement comes out within 4 ps of skew and 1 ps of
+insertion, with every trunk cell's arrival equal (``make clock-swing``). The
+run records ``runs/r18-core-clk-cause.rst`` to ``runs/r22-release.rst``
+compare the budget with each layout.
+
+.. figure:: clock_tree.png
+
+   The core_clk tree over the final layout, drawn by
+   ``flow/frl_bridge/clock_picture.py`` (``make clock-picture``): cells light
+   grey, one colour a level from the root, the trunk cells joined by lines
+   to their loads, the clock gates as black squares and the macro clock
+   buffers as magenta diamonds.
 
 Spare cells
 -----------

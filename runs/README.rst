@@ -203,8 +203,66 @@ file.
      - 42,899
      - 6,860.9
      - ``r16-release.rst``
+   * - r17
+     - 897e202
+     - property proof of the staging clock gate (mutant 15), passed, and
+       failed on a copy without a hold term
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r17-gate-proof.rst``
+   * - r18
+     - 2cd47a7
+     - analysis of release 1.1's core_clk tree against 1.0's, and the old
+       clock stage on both placements, failed as expected
+     - 166.6 (sign-off, r16)
+     - 0
+     - 2.9 (sign-off, r16)
+     -
+     -
+     - 42,899
+     - 6,860.9
+     - ``r18-core-clk-cause.rst``
+   * - r19
+     - 60f206b
+     - four trunk designs to GDS, the last one kept
+     - 161.0
+     - 0
+     - 8.0 (FF, ECO stage)
+     - 0
+     - 0 (router)
+     - 43,126
+     - 6,899.4
+     - ``r19-core-clk-trunk.rst``
+   * - r20
+     - 60f206b
+     - the written trunk on release 1.0's and 1.1's placements, within 4 ps
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r20-two-placements.rst``
+   * - r21
+     - 60f206b
+     - closing run of release 1.2: whole sign-off with the record renewed,
+       and own checks, all passed
+     - 167.1 (sign-off)
+     - 0
+     - 7.4 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.4
+     - ``r21-closing.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded in r15 (``--record``), after r10 had recorded those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded in r21 (``--record``), after r15 had recorded those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------

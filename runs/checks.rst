@@ -121,3 +121,23 @@ outside the repository.
      - ``Assert failed in staging_gate_check: staging_gate_check.sv:77``
        (packet_data, step 3), ``gate-proof: FAIL, prove task did not
        pass``, and ``gate-proof: FAIL, sby is not installed``
+   * - ``make trunk-check``
+     - ``trunk/core_clk.txt`` with the hub moved from x 146 to 150 um
+     - ``trunk: trunk/core_clk.txt differs from its generator, regenerate
+       it``
+   * - ``scripts/clock_levels.tcl``
+     - the scan-stage DEF, before the tree, and a clock name that no port
+       has
+     - ``clock_levels: FAIL, no tree: the core_clk port drives 4594 sinks
+       directly`` and ``clock_levels: FAIL, no port net nosuch``
+   * - ``make clock-swing``
+     - the clock stage of release 1.1, whose tree moves between the two
+       placements
+     - ``clock_swing: FAIL, over 5 ps apart: skew ps, insertion ps``
+       (``runs/r20-two-placements.rst``)
+   * - ``make clock-picture``
+     - the final DEF without the core_clk net, and without the net from
+       u_rb2's clock buffer to its macro
+     - ``clock picture: no net on the core_clk port`` and ``clock picture:
+       core_clk does not reach the clk pin of u_rb2.u_macro``
+

@@ -321,6 +321,35 @@ foreach name [lsort [dict keys $by_trunk]] {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
+# Measure each macro's advance on the registers that drive its inputs
+puts ""
+puts "Macro advance ($corner)"
+puts [format "%-20s %8s %10s %14s %10s" macro "clock ps" registers "their mean ps" "advance ps"]
+foreach sink $sinks {
+  lassign $sink pin_name inst_name
+  set inst [$block findInst $inst_name]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrivals {}
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_port] || [get_property [get_cells -of_objects $start] is_memory]} {
+      continue
+    }
+    if {[get_property $start is_register_clock]} {
+      lappend arrivals [get_property $start arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "clock_levels: FAIL, no input registers found for $inst_name"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set clock [arrival $pin_name]
+  puts [format "%-20s %8.1f %10d %14.1f %10.1f" [regsub {\.u_macro$} $inst_name {}] $clock [llength $arrivals] $mean [expr {$mean - $clock}]]
+}
+
 # Trace the earliest and the latest sink stage by stage
 # Each stage splits into the wire up to the cell's input and the cell's own
 # delay, so that the gates, the wire and the added levels can be told apart.

@@ -156,7 +156,7 @@ estimate_parasitics -placement
 # tree must be built of buffers alone, so that every net of it is in phase
 # with its port. The make include gives the option that keeps inverters out.
 # The leaves are LVT, the block's default flavour. Left to itself the
-# builder took SLVT for most of them, which doubled their internal power.
+# builder took SLVT for most of them, at 0.14 mW more clock power.
 set leaf_nets {}
 foreach tap $taps {
   lappend leaf_nets [[lindex $tap 0] getName]

@@ -7,7 +7,7 @@ number in four reassembly buffers, rebuilds each 8K line pair, averages its
 chroma to 4:2:0, and sends it east as 18-bit characters with RS(255,251)
 parity on four FRL lanes. A register ring on the north edge configures it and
 loads its InfoFrames. The core clock is 1.0625 GHz, and the block holds
-42,899 placed cells, 897 of them spare cells, and six SRAM macros.
+43,126 placed cells, 897 of them spare cells, and six SRAM macros.
 
 ![Placed layout: macros outlined, registers coloured by unit, spare groups in magenta, pins in red](doc/layout.png)
 
@@ -15,18 +15,21 @@ The picture shows the final layout without its wires. Registers are coloured
 by unit: ingress blue, deskew teal, raster green, packer orange, staging
 violet, lane FIFO and egress red, ring node and control brown, hold buffers
 dark grey. The 39 spare groups are the short magenta bars. Other logic is
-light grey, and the pins are red ticks on the edges.
+light grey, and the pins are red ticks on the edges. The core_clk tree is
+drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree).
 
-**Release 1.1** is commit 8c58e25. `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it beside the locked limits (run r16) gave SIGNOFF
-PASS with the lock and the frozen check against release 1.0 included, and
-every one of the project's own checks passed. The commits after it add only the records of that run and
-correct one sentence of the plan.
+**Release 1.2** is the commit that run r22 names. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it beside the locked limits (run r22) gave SIGNOFF
+PASS with the lock and the frozen check against release 1.1 included, and
+every one of the project's own checks passed. The commits after it add only
+the records of that run.
 
-**Release 1.0** is commit 92068af (run r11). It stays buildable:
-`make release-base` rebuilds its final layout from that commit in
-`build/release-1.0/` and checks the DEF against the hash taken at its
-release. The frozen check of every later release compares with it.
+**Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
+92068af (run r11). Both stay buildable: `make release-base` rebuilds release
+1.1's final layout from its commit in `build/release-1.1/`, and
+`make release-1.0` release 1.0's in `build/release-1.0/`, each checked
+against the hash of the DEF taken at its release. The frozen check of
+release 1.2 compares with release 1.1.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and
 pin orders are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -36,62 +39,63 @@ integration are in [doc/integration.rst](doc/integration.rst) and the
 one-page hand-off note is [doc/handoff.rst](doc/handoff.rst). The runs that
 decided something are in [runs/](runs/README.rst).
 
-## Changes in release 1.1
+## Changes in release 1.2
 
-Release 1.1 keeps the RTL and the function of release 1.0 and adds what a
-fix after tape-out needs.
+Release 1.2 keeps the RTL, the function, the placement and the spare cells
+of release 1.1 and builds the top of the core_clk tree from a plan. In
+release 1.1 the tree builder had moved the top of the tree when
+legalization shifted a few hundred cells around the spares, which took
+core_clk to 79.1 ps of skew and FF hold to +2.9 ps
+([runs/r18-core-clk-cause.rst](runs/r18-core-clk-cause.rst)).
 
-- Spare cells: 39 groups of 23 LVT cells (gates, AO22 as a mux, inverters,
-  buffers, two scan flops and their tie cells), 84.7 um2 or 1.23% of the
-  standard-cell area, at the places in `spares/spares.txt`. Every register
-  lies within 30 um of a group. [doc/plan.rst](doc/plan.rst) (Spare cells)
-  derives the mix and the places, and `make check-spares` holds the layout
-  to the list ([runs/r12-spares.rst](runs/r12-spares.rst)).
-- The function of 1.0 is held by the sign-off command's frozen check
-  against release 1.0's final layout (ports, logic, pins, pin order,
-  outline, spares excepted). To pass it, the repair after the scan stitch
-  now keeps logic and pin order as they are.
-- A metal-only fix is scripted (`make metal-eco`) and was tried once on a
-  scratch copy, with a spare inverter pair put into one net: the frozen
-  check of base layers and placement, both equivalence checks and routing
-  passed ([runs/r13-spare-trial.rst](runs/r13-spare-trial.rst)). The spare
-  list is a hand-off view, and [doc/integration.rst](doc/integration.rst)
-  says how to ask for such a fix.
-- Two better tests catch mutants 97 and 104, and the other five survivors
-  are argued in [doc/design_review.rst](doc/design_review.rst): two are
-  equivalent and three show only outside the specification.
-- The floorplan record now says where the ingress FIFOs of links 1 and 3
-  lie and why, measured by `make unit-spread`.
+- A written trunk (`trunk/core_clk.txt`, derived by `make trunk` from the
+  scan-stage layout): a root at the pin, a hub in the free column, four
+  branches and ten register taps at the mean of their registers, the two
+  clock gates moved to the mean of the registers they gate and fed from taps
+  of their own, and a buffer at each macro clock pin. The builder builds only
+  the leaves, in LVT. [doc/plan.rst](doc/plan.rst) (Core clock tree) derives
+  it and its budget per level
+  ([runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst)).
+- The same clock stage on release 1.0's placement gives a tree within 4 ps
+  of skew and 1 ps of insertion, every trunk cell at the same time
+  (`make clock-swing`, [runs/r20-two-placements.rst](runs/r20-two-placements.rst));
+  the stage of release 1.1 moved by 11 and 70 ps.
+- The ECO stage repairs hold up to 5 ps at every corner, and gives every
+  scan port 35 ps of hold in shift mode, which widens the shift clock window.
+- Mutant 15's equivalence now rests on a property proof that the
+  repository runs (`make gate-proof`,
+  [runs/r17-gate-proof.rst](runs/r17-gate-proof.rst)).
 
 ## Targets and results
 
-Every figure comes from release run r16 (commit 8c58e25) unless the row
-names another source.
+Every figure of release 1.2 comes from release run r22, those of release 1.1 from run r16, unless the row names
+another source.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +166.6 ps (core_clk, 941 ps period) | sign-off slack |
-| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +2.9 ps (FF) | sign-off slack |
-| Hold buffers | under 8% of cell area | 4.19% (3,429 buffers, 287.2 um2) | `make hold-share` |
-| Skew per domain | within 80 ps | 79.1 ps (core_clk, SS) | `make clock-tree` |
-| Insertion delay | under 350 ps | 330.0 ps (core_clk, SS) | `make clock-tree` |
-| SLVT share | at most 32% of instances | 0.25% | `make slvt-share` |
-| Starting utilization | 52% | 51.95%, 52.24% with the spares (54.69% routed) | `make check-floorplan`, sign-off placement |
-| Outline | 2:1, long axis west to east | 246.24 x 123.12 um die, as in release 1.0 | `make check-floorplan`, sign-off goals, frozen |
-| Pin orders | written, placed exactly | 576 pins at their positions in `pins/` | `make check-floorplan`, `make handoff` |
-| Static IR drop | 2% per rail, 3 mW per macro | 1.70% VDD, 1.51% VSS (estimate) | sign-off ir |
-| Read to lane FIFO write | at most 10 core cycles | 9, RTL and routed netlist | `make latency latency-routed` |
-| SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | `make latency latency-routed` |
-| Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | bench workload |
-| Signal routing | M1 to M7 | M2 to M7, 0 violations | sign-off routing |
-| DRC, LVS | no error beyond a stock block's | pass | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | sign-off coverage, mutants |
-| Function of release 1.0 | unchanged | 0 changes to ports, logic, pins, pin order, outline | sign-off frozen |
-| Spare cells | at their places, tied, unloaded | 897 cells in 39 groups, 1.23% of cell area | `make check-spares`, `make spares-check` |
-| No unknown control output after reset | none | none, RTL and routed netlist | `make xcheck xcheck-routed` |
-| Scan shift | every chain | 16 chains of 642 to 646 flops | `make scan-shift` |
-| Hand-off views | read alone, as sign-off times them | within 5.3 ps setup, 2.4 ps hold | `make handoff-check` |
-| Placed cells | about 50,000 planned; 43,000 after correction | 42,899 plus six macros | sign-off placement |
+| Target | Limit | Release 1.2 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk, 941 ps period) | +166.6 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.4 ps (FF, func), +7.9 ps (FF, shift) | +2.9 ps | sign-off slack |
+| Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | 4.19% | `make hold-share` |
+| Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | 79.1 ps | `make clock-tree` |
+| Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | 330.0 ps | `make clock-tree` |
+| SLVT share | at most 32% of instances | 0.25% | 0.25% | `make slvt-share` |
+| Starting utilization | 52% | 51.95%, 52.24% with the spares (54.83% routed) | same (54.69% routed) | `make check-floorplan`, sign-off placement |
+| Outline | 2:1, long axis west to east | 246.24 x 123.12 um die, as before | same | `make check-floorplan`, sign-off goals, frozen |
+| Pin orders | written, placed exactly | 576 pins at their positions in `pins/` | same | `make check-floorplan`, `make handoff` |
+| Static IR drop | 2% per rail, 3 mW per macro | 1.74% VDD, 1.49% VSS (estimate) | 1.70%, 1.51% | sign-off ir |
+| Read to lane FIFO write | at most 10 core cycles | 9, RTL and routed netlist | 9 | `make latency latency-routed` |
+| SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | 0.83 | `make latency latency-routed` |
+| Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | 2,385.2 | bench workload |
+| Signal routing | M1 to M7 | M2 to M7, the core_clk trunk on M5 to M7, 0 violations | M2 to M7 | sign-off routing |
+| DRC, LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | same | sign-off coverage, mutants |
+| Function of release 1.1 | unchanged | 0 changes to ports, logic, pins, pin order, outline | (against 1.0) | sign-off frozen |
+| Spare cells | at their places, tied, unloaded | 897 cells in 39 groups, 1.23% of cell area | same | `make check-spares`, `make spares-check` |
+| No unknown control output after reset | none | none, RTL and routed netlist | none | `make xcheck xcheck-routed` |
+| Scan shift | every chain | 16 chains of 642 to 646 flops | same | `make scan-shift` |
+| Shift clock window | 29 ps or more (integration notes) | 49 ps (flow's parasitics), 51 ps (sign-off's) | 31 ps, 29 ps | `make shift-clock-window` |
+| Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | within 5.3 ps setup, 2.4 ps hold | `make handoff-check` |
+| Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | 42,899 | sign-off placement |
 
 The requirements planned about 50,000 placed instances. At four pixels a
 cycle, the only value that the quad mapping takes, synthesis gives 36,309
@@ -99,19 +103,65 @@ cells, and [doc/plan.rst](doc/plan.rst) (Size) corrects the planned size to
 about 43,000 placed instances from the count by unit. No logic is added to
 reach the earlier figure.
 
-Power at the workload is 48.9 mW (estimate, typical-only macro views).
+### Clock trees
+
+Skew and insertion in func mode from `make clock-tree` on the final layout
+with the flow's parasitics, each domain's registers and macro clock pins
+counted; release 1.1's figures, measured the same way on its rebuilt
+layout, in brackets.
+
+| Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
+|---|---|---|---|---|---|---|
+| core_clk | 42.6 (79.1) | 29.7 (58.3) | 24.9 (46.5) | 288.2 (330.0) | 207.6 (233.9) | 165.1 (181.1) |
+| sdi_clk | 14.1 (15.1) | 8.4 (8.2) | 11.4 (11.0) | 206.3 (205.9) | 144.9 (143.8) | 114.5 (113.4) |
+| frl_clk | 5.7 (5.2) | 3.2 (2.7) | 2.7 (2.2) | 171.6 (172.0) | 118.9 (119.2) | 90.5 (90.7) |
+| ring_clk | 3.0 (3.1) | 3.2 (3.2) | 3.3 (3.4) | 190.4 (190.8) | 134.4 (134.6) | 103.2 (103.4) |
+
+The macros' clocks arrive ahead of the registers that drive their inputs by
+14.2 to 26.0 ps at SS and 11.2 to 15.6 ps at FF (u_rb0 18.2 and 13.4,
+u_rb1 18.2 and 15.6, u_rb2 14.2 and 11.3, u_rb3 17.3 and 13.8, u_stage0
+26.0 and 14.4, u_stage1 18.7 and 11.2 ps), measured by
+`scripts/clock_levels.tcl` on the final layout. Clock power at the workload
+is 3.87 mW against 3.11 mW in release 1.1 (sign-off power, typical corner);
+total power is 49.6 mW against 48.9 mW (estimate, typical-only macro views).
+
+The project's own aims for this release: core_clk skew at most 60 ps at
+SS, TT and FF and insertion at most 300 ps at SS, hold at FF at least +5 ps
+in both modes, hold buffers at most 4.7%, setup at least +150 ps and the
+shift clock window at least 29 ps are met. Clock power at most 10% over
+release 1.1's is missed: it is 24% over, because the ten taps' leaf trees
+take 183 buffers where release 1.1's one tree took 114, and the trunk adds
+0.53 mW ([runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst); the
+best of the designs tried, 3.86 mW).
 
 ## Closed and open
 
-Closed in release 1.1: the spare cells and their check, the frozen check
-against release 1.0, the scripted metal-only fix, the mutant survivors and
-the floorplan record. Closed in release 1.0: the pin orders of every edge,
-the ECO stage after detailed routing ([runs/r07-eco.rst](runs/r07-eco.rst)),
-the scan port constraints of the flow
+Closed in release 1.2: the designed core_clk top, the tree shown not to
+swing between placements, the macro advance chosen by the budget, hold at
+FF above 5 ps, and mutant 15's argument on a committed proof. Closed in
+release 1.1: the spare cells and their check, the frozen check against
+release 1.0, the scripted metal-only fix, the mutant survivors and the
+floorplan record. Closed in release 1.0: the pin orders of every edge, the
+ECO stage after detailed routing ([runs/r07-eco.rst](runs/r07-eco.rst)), the
+scan port constraints of the flow
 ([runs/r09-scan-ports.rst](runs/r09-scan-ports.rst)), the IR drop on VDD
 ([runs/r10-signoff.rst](runs/r10-signoff.rst)), hand-off constraints that
 stand alone, and the shift clock balance
 ([runs/r08-shift-clock.rst](runs/r08-shift-clock.rst)).
+
+Missed in release 1.2, listed with the cause in
+[runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
+
+- The other three clock trees have the same cells at the same places as in
+  release 1.1, but after routing 8 of their 24 figures above are worse than
+  1.1's by 0.2 to 1.1 ps (sdi_clk skew at TT and FF and insertion at every
+  corner, frl_clk skew at every corner), through the wires that now cross
+  the core_clk trunk. The release's gate that they be no worse is therefore
+  not met by that much.
+- Clock power is 24% over release 1.1's, against the aim of 10%.
+- Below one tap the tree builder chose one level of leaves on one placement
+  and two on the other, so those 278 registers move by 11.6 ps between
+  placements, inside the window ([runs/r20-two-placements.rst](runs/r20-two-placements.rst)).
 
 Left to chip level ([doc/integration.rst](doc/integration.rst)), because the
 block cannot settle them alone:
@@ -119,17 +169,9 @@ block cannot settle them alone:
 - The sink must accept line pairs as quads in column order. The fixed
   1,024-pixel buffers cannot hold a line while the line before it is sent.
 - The chip's test patterns must pulse one clock port per capture cycle, and
-  shift must hold the four clock ports within 29 ps of each other (30 ps
-  in release 1.0). Sign-off
+  shift must hold the four clock ports within 49 ps of each other. Sign-off
   does not time capture.
-- The chip's own IR drop adds to the block's 1.70%.
-
-Worth knowing: the clock tree of release 1.1 differs from 1.0's at its top,
-because the placement that the tree builder saw moved around the spares.
-core_clk skew is 79.1 ps against the 80 ps limit and hold at FF 2.9 ps,
-both met, where release 1.0 had 62.3 ps and 8.4 ps
-([runs/r14-signoff.rst](runs/r14-signoff.rst)). The macros' clock lead at FF
-came out between -12 and +10 ps instead of the planned 20 ps.
+- The chip's own IR drop adds to the block's 1.74%.
 
 ## Building
 
@@ -152,7 +194,9 @@ layout, simulation and equivalence tools that
 | `make shift-clock-window`, `make handoff-check` | the shift clock balance and the hand-off views, timed as a chip would |
 | `make pins`, `make pins-check` | write or check the pin lists |
 | `make spares`, `make spares-check`, `make check-spares` | write or check the spare list, and check the spares in the final layout |
-| `make release-base` | rebuild release 1.0's final DEF and check its hash |
+| `make release-base`, `make release-1.0` | rebuild release 1.1's or release 1.0's final DEF and check its hash |
+| `make trunk`, `make trunk-check` | write or check the core_clk trunk list |
+| `make clock-swing` | run the clock stage on release 1.0's and this layout's placements and compare the trees |
 | `make spare-trial` | the trial metal-only fix on a scratch copy, with its sign-off (`make metal-eco METAL_ECO_EDITS=...` for a real one) |
 | `make unit-spread` | where each link's ingress registers lie, its sdi_clk tree and its wire |
 | `make gate-proof` | the property proof that no register behind the staging clock gate changes while the gate is closed, with its covers ([runs/r17-gate-proof.rst](runs/r17-gate-proof.rst)) |
@@ -163,5 +207,6 @@ counts as signed off. The project's own scripts cover only what it does not
 measure: the two latency figures on RTL and the routed netlist, a
 four-state simulation after reset, the scan shift through all 16 chains,
 skew and insertion per domain, the SLVT and hold-buffer shares, the
-floorplan, pin and scan targets, the spare cells, the bump feed points, the
-shift clock window and the hand-off views.
+floorplan, pin and scan targets, the spare cells, the core_clk trunk list,
+the bump feed points, the shift clock window, the hand-off views and the
+staging clock gate proof.
