@@ -951,7 +951,19 @@ flow's own parasitics, 29.7 and 24.9 ps of skew at TT and FF, and the same
 tree on release 1.0's placement comes out within 4 ps of skew and 1 ps of
 insertion, with every trunk cell's arrival equal (``make clock-swing``). The
 run records ``runs/r18-core-clk-cause.rst`` to ``runs/r22-release.rst``
-compare the budget with each layout.
+compare the budget with each layout. The extracted wires of the final
+layout are faster than the clock stage's estimate, most on the long trunk
+nets, so every level after the root arrives 10 to 31 ps earlier at SS than
+the budget above, and the staging registers, behind their gate, become the
+latest sinks.
+
+The trunk costs clock power. At the workload the clock trees draw 3.87 mW,
+against 3.11 mW in release 1.1, because the ten taps' leaf trees take 183
+buffers where release 1.1's one tree took 114, and the trunk itself draws
+0.53 mW. The project's aim of at most 10% more was not reached by the
+designs tried, the best giving 3.86 mW (``runs/r19-core-clk-trunk.rst``).
+Fewer, larger taps would take fewer leaf buffers, at the price of deeper
+builder trees whose levels move with the placement.
 
 .. figure:: clock_tree.png
 

@@ -261,6 +261,18 @@ file.
      - 43,126
      - 6,899.4
      - ``r21-closing.rst``
+   * - r22
+     - b7d126c
+     - release 1.2: whole sign-off from a clean checkout beside the lock,
+       with the release bars, and own checks, all passed
+     - 167.1 (sign-off)
+     - 0
+     - 7.4 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.4
+     - ``r22-release.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in r21 (``--record``), after r15 had recorded those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

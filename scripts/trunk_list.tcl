@@ -13,7 +13,8 @@ puts "trunk: reading the core_clk sinks of $::env(TRUNK_DEF)"
 # the reassembly stack and the staging macros, and the two clock gate taps.
 # The hub feeds four branches: one in each channel of the stack, one in the
 # column and one over the lanes. Each branch feeds the register taps of its
-# area and the buffers at the macro clock pins. Every ungated register
+# area, the channel branches also the reassembly macros' clock buffers, and
+# the hub the staging macros' through delay buffers. Every ungated register
 # hangs below root, hub, branch and tap, and every gated one below root,
 # gate tap, clock gate and the buffer after it.
 set hub {146 61.5 BUFx24_ASAP7_75t_L}

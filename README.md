@@ -18,11 +18,13 @@ dark grey. The 39 spare groups are the short magenta bars. Other logic is
 light grey, and the pins are red ticks on the edges. The core_clk tree is
 drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree).
 
-**Release 1.2** is the commit that run r22 names. `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.2** is commit b7d126c. `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of it beside the locked limits (run r22) gave SIGNOFF
 PASS with the lock and the frozen check against release 1.1 included, and
-every one of the project's own checks passed. The commits after it add only
-the records of that run.
+every one of the project's own checks passed. The commits after it change
+no part of the layout: they add the records of that run, two paragraphs of
+the plan on the layout's clock figures and power, and one comment of the
+trunk generator.
 
 **Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
 92068af (run r11). Both stay buildable: `make release-base` rebuilds release
@@ -68,7 +70,8 @@ core_clk to 79.1 ps of skew and FF hold to +2.9 ps
 
 ## Targets and results
 
-Every figure of release 1.2 comes from release run r22, those of release 1.1 from run r16, unless the row names
+Every figure of release 1.2 comes from release run r22 (commit b7d126c),
+those of release 1.1 from run r16, unless the row names
 another source.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
