@@ -548,7 +548,8 @@ is wiring and each RS encoder is a few XOR trees. The repair, clock tree, hold
 and scan stages add the rest of the placed instances, about 6,000 in run r10
 (42,307 placed cells) where the plan allowed 15,000. Of these, 3,733 are
 hold buffers. Release 1.1 (run r16) has 42,899 placed cells, of which 897
-are spare cells and 3,429 hold buffers.
+are spare cells and 3,429 hold buffers, and release 1.2 (run r22) 43,126,
+of which 3,554 are hold buffers and 38 the core_clk trunk's cells.
 
 The requirements' figure of about 50,000 placed instances assumed a larger
 unit estimate and more repair. At PIXELS_PER_CYCLE = 4, the only value that
@@ -808,8 +809,10 @@ ports from the mean clock arrival of their chain's domain, as shift mode
 times them from test_clk, with 30 ps more hold margin on the core_clk ports,
 whose tree lies after the mean of all four. After detailed routing, an ECO
 stage times both modes at SS, TT and FF on extracted wires and repairs what
-is left by sizing and buffering with incremental routing. The closing run
-r10 measured 4.64% of hold buffers, and release 1.1 (run r16) 4.19%.
+is left by sizing and buffering with incremental routing, up to 5 ps of
+hold at every corner and 35 ps of shift hold at each scan port. The closing
+run r10 measured 4.64% of hold buffers, release 1.1 (run r16) 4.19% and
+release 1.2 (run r22) 4.32%.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
