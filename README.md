@@ -22,9 +22,9 @@ drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree).
 from a clean checkout of it beside the locked limits (run r22) gave SIGNOFF
 PASS with the lock and the frozen check against release 1.1 included, and
 every one of the project's own checks passed. The commits after it change
-no part of the layout: they add the records of that run, two paragraphs of
-the plan on the layout's clock figures and power, and one comment of the
-trunk generator.
+no part of the layout: they add the records of that run, the plan's
+sentences on the layout's clock figures, clock power, hold buffers and cell
+count, and one comment of the trunk generator.
 
 **Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
 92068af (run r11). Both stay buildable: `make release-base` rebuilds release
