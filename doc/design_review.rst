@@ -226,7 +226,8 @@ release 1.2 (``runs/r22-release.rst``).
      - ``make clock-tree`` and sign-off slack beside release 1.1's
        (``runs/r19-core-clk-trunk.rst``)
      - core_clk and FF hold better at every corner; 8 of the other
-       domains' 24 figures worse by 0.2 to 1.1 ps, listed.
+       domains' 24 figures worse by 0.2 to 1.1 ps, listed, and not
+       mended by the three designs of ``runs/r23-other-trees.rst``.
    * - 24
      - In shift mode one test clock drives all four trees, so a skew figure
        per clock means nothing there.

@@ -273,6 +273,18 @@ file.
      - 43,126
      - 6,899.4
      - ``r22-release.rst``
+   * - r23
+     - b7d126c
+     - final, on copies of the clock and ECO stages: three designs for the
+       sdi_clk, frl_clk and ring_clk trees, none kept
+     - 158.6 to 161.0 (flow)
+     - 0
+     - 6.0 to 8.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 43,070 to 43,139
+     - 6,898.4 to 6,901.8
+     - ``r23-other-trees.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in r21 (``--record``), after r15 had recorded those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

@@ -160,7 +160,10 @@ Missed in release 1.2, listed with the cause in
   1.1's by 0.2 to 1.1 ps (sdi_clk skew at TT and FF and insertion at every
   corner, frl_clk skew at every corner), through the wires that now cross
   the core_clk trunk. The release's gate that they be no worse is therefore
-  not met by that much.
+  not met by that much. Three later designs (threshold voltage of their
+  buffers, the builder with tighter skew aims, and leaves resized after
+  routing) did not hold all 24 figures either, and none was kept
+  ([runs/r23-other-trees.rst](runs/r23-other-trees.rst)).
 - Clock power is 24% over release 1.1's, against the aim of 10%.
 - Below one tap the tree builder chose one level of leaves on one placement
   and two on the other, so those 278 registers move by 11.6 ps between
