@@ -24,7 +24,9 @@ PASS with the lock and the frozen check against release 1.1 included, and
 every one of the project's own checks passed. The commits after it change
 no part of the layout: they add the records of that run, the plan's
 sentences on the layout's clock figures, clock power, hold buffers and cell
-count, and one comment of the trunk generator.
+count, one comment of the trunk generator, and the record of three further
+designs for the sdi_clk, frl_clk and ring_clk trees, none of them kept
+([runs/r23-other-trees.rst](runs/r23-other-trees.rst)).
 
 **Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
 92068af (run r11). Both stay buildable: `make release-base` rebuilds release
