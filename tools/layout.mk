@@ -94,13 +94,14 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/picture.py
 
 # Scan, clock tree, routing and the final views
 
-.PHONY: scan cts global-route route eco final gds
+.PHONY: scan cts global-route route eco balance final gds
 
 scan: $(LAYOUT_DIR)/5_1_scan.odb
 cts: $(LAYOUT_DIR)/5_2_cts.odb
 global-route: $(LAYOUT_DIR)/5_3_groute.odb
 route: $(LAYOUT_DIR)/5_4_route.odb
 eco: $(LAYOUT_DIR)/5_5_eco.odb
+balance: $(LAYOUT_DIR)/5_6_balance.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 
@@ -149,7 +150,26 @@ $(LAYOUT_DIR)/5_5_eco.stamp: $(LAYOUT_DIR)/5_4_route.odb $(LAYOUT_COMMON) constr
 $(LAYOUT_DIR)/5_5_eco.odb: $(LAYOUT_DIR)/5_5_eco.stamp
 	$(call layout_stage,5_5_eco,eco,ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)")
 
-$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/final.tcl FORCE
+# Leaf balance of the other trees, one tree a stage
+$(LAYOUT_DIR)/5_6_sdi.stamp: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/balance.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_6_sdi.odb: $(LAYOUT_DIR)/5_6_sdi.stamp
+	$(call layout_stage,5_6_sdi,balance,BALANCE_CLOCK=sdi_clk BALANCE_INPUT=5_5_eco BALANCE_OUTPUT=5_6_sdi)
+
+$(LAYOUT_DIR)/5_6_frl.stamp: $(LAYOUT_DIR)/5_6_sdi.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/balance.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_6_frl.odb: $(LAYOUT_DIR)/5_6_frl.stamp
+	$(call layout_stage,5_6_frl,balance,BALANCE_CLOCK=frl_clk BALANCE_INPUT=5_6_sdi BALANCE_OUTPUT=5_6_frl)
+
+$(LAYOUT_DIR)/5_6_balance.stamp: $(LAYOUT_DIR)/5_6_frl.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/balance.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/5_6_balance.odb: $(LAYOUT_DIR)/5_6_balance.stamp
+	$(call layout_stage,5_6_balance,balance,BALANCE_CLOCK=ring_clk BALANCE_INPUT=5_6_frl BALANCE_OUTPUT=5_6_balance)
+
+$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_6_balance.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/final.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp
