@@ -976,6 +976,50 @@ builder trees whose levels move with the placement.
    to their loads, the clock gates as black squares and the macro clock
    buffers as magenta diamonds.
 
+Other clock trees
+~~~~~~~~~~~~~~~~~
+
+The sdi_clk, frl_clk and ring_clk trees are built by the tree builder in
+one call, as in release 1.1, before the core_clk trunk exists. Their
+registers run at 148.5, 277.8 and 50 MHz, so their skew matters little for
+timing, but release 1.2 must leave each of them no worse than release 1.1
+at any corner. With the same cells at the same places, the routed wires
+alone moved 8 of their 24 figures by 0.2 to 1.1 ps
+(``runs/r23-other-trees.rst``), so the routed layout is balanced by a stage
+of its own after the ECO stage (``flow/frl_bridge/balance.tcl``).
+
+The stage reads the wires as the final stage extracts them and times each
+tree as ``make clock-tree`` does, without derates. It then changes single
+buffers of the tree, and only where that cannot disturb anything else:
+
+* A buffer may take another flavour (LVT, RVT or SLVT), or another size
+  that is no wider or has the free sites to grow to the right. The cell
+  stays where it stands, and the vias of its input net must land on the new
+  input pin, so that the net above keeps its wires. A change whose output
+  vias land too needs no routing at all, and its timing is exact.
+* RVT, which the repairs do not use, is allowed here, because a leaf that
+  drives one to three registers (a lockup latch or a synchronizer away from
+  the rest) arrives early by up to 14 ps at SS and may need a slower buffer
+  than LVT has.
+* No net may leave 60 ps of slew at SS, or the slew it had, whichever is
+  larger, which keeps the tree to the slew it was built for.
+* No figure of the tree (skew or insertion at SS, TT or FF) may end above
+  its value before the stage, and no tree's worst hold may fall below 5 ps
+  or below its value before the stage, whichever is lower.
+
+The buffers tried are those above a register within 0.5 ps of the earliest
+or latest arrival at some corner. Their changes are ordered on the shifts
+read at each buffer's output, one at a time or in pairs, and each is kept
+only when the whole tree, read again, is better: skew counts relative to
+its starting value at each corner and insertion a little. The stage first
+makes the exact changes, keeps that result aside, then tries sizes whose
+output net must be routed again (the global router is left out, since it
+takes the wires off every net of a changed cell), measures the routed
+result, and finishes with flavours alone. The routed result is kept only
+where it scores at least as well as the exact one. Each tree has a run of
+its own (stages ``5_6_sdi``, ``5_6_frl`` and ``5_6_balance``), so a tree
+whose routed result is refused leaves nothing of it for the next.
+
 Spare cells
 -----------
 

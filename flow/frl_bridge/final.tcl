@@ -1,6 +1,6 @@
 # frl_bridge final layout
 
-set ::env(STAGE_INPUT) 5_5_eco
+set ::env(STAGE_INPUT) 5_6_balance
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
