@@ -1,15 +1,15 @@
 name,figure,value
 frl_bridge,bench_raster_mpix_s,2385.2
-frl_bridge,cell_area_um2,6899.37
+frl_bridge,cell_area_um2,6899.56
 frl_bridge,core_area_um2,28740.1
 frl_bridge,die_area_um2,30317.1
 frl_bridge,excepted_endpoints,34663
 frl_bridge,exceptions,43
-frl_bridge,hold_slack_ns,0.00739
+frl_bridge,hold_slack_ns,0.007227
 frl_bridge,max_delays_ns,41.2752
 frl_bridge,period_ns,0.941176
-frl_bridge,power_mw,49.5851
+frl_bridge,power_mw,49.5874
 frl_bridge,setup_slack_ns,0.167133
 frl_bridge,synth_cells,36303
 frl_bridge,timed_endpoints,43437
-frl_bridge,wire_length_um,309396
+frl_bridge,wire_length_um,309392
