@@ -285,8 +285,42 @@ file.
      - 43,070 to 43,139
      - 6,898.4 to 6,901.8
      - ``r23-other-trees.rst``
+   * - r24
+     - 4aba712
+     - final, on copies of the stages: further designs for the sdi_clk,
+       frl_clk and ring_clk trees, and the leaf balance that was kept
+     - 160.3 to 161.0 (flow)
+     - 0
+     - 5.3 to 8.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 43,126 on the kept layout
+     - 6,899.6 on the kept layout
+     - ``r24-leaf-balance.rst``
+   * - r25
+     - 08beb8e
+     - sign-off, ``--record``
+     - 167.1 (sign-off)
+     - 0
+     - 7.2 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.6
+     - ``r25-closing.rst``
+   * - r26
+     - a7ced5d
+     - sign-off, ``--release``, clean clone
+     - 167.1 (sign-off)
+     - 0
+     - 7.2 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.6
+     - ``r26-release.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded in r21 (``--record``), after r15 had recorded those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------
