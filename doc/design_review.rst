@@ -7,8 +7,8 @@ case. A second set of cases (rows 16 to 19) was found later by reading the
 plan, and the plan of release 1.2's core_clk tree was reviewed the same way
 (rows 20 to 24). The fix is in ``plan.rst`` and ``interface.rst``. The
 column "Covered by" names the testbench run (``+test=NAME``) or flow step
-for the row, and the last column gives its result on release run r22 of
-release 1.2 (``runs/r22-release.rst``).
+for the row, and the last column gives its result on release run r26 of
+release 1.2 (``runs/r26-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ release 1.2 (``runs/r22-release.rst``).
      - The flow repairs with scan_en and test_mode free. shift.sdc excludes
        functional crossings from hold, because scan_en deselects D.
      - sign-off slack in shift mode at FF, hold-buffer share script
-     - Passed: shift-mode hold slack +5.5 ps at FF, hold buffers 4.19% of cell area.
+     - Passed: shift-mode hold slack +8.1 ps at FF, hold buffers 4.32% of cell area.
    * - 8
      - A reassembly macro turned by 90 degrees leaves its M4 pins without
        access under its M1 to M4 blockage.
@@ -101,7 +101,7 @@ release 1.2 (``runs/r22-release.rst``).
        cells per macro input.
      - skew and insertion script, hold-buffer share script (clock tree not
        built yet)
-     - Passed: core_clk skew 79.1 ps at SS (62.3 ps in release 1.0, ``runs/r14-signoff.rst``), hold buffers 4.19%. The macro lead came out smaller than planned (``runs/r02-route.rst``).
+     - Passed: core_clk skew 42.6 ps at SS (79.1 ps in release 1.1, 62.3 ps in release 1.0, ``runs/r14-signoff.rst``), hold buffers 4.32%. The macro lead came out smaller than first planned (``runs/r02-route.rst``) and is now chosen per macro (row 22).
    * - 10
      - One feed point per bump read 2.7% static drop at this power density.
      - serious
@@ -225,9 +225,10 @@ release 1.2 (``runs/r22-release.rst``).
        are gates; only the further aims may be listed.
      - ``make clock-tree`` and sign-off slack beside release 1.1's
        (``runs/r19-core-clk-trunk.rst``)
-     - core_clk and FF hold better at every corner; 8 of the other
-       domains' 24 figures worse by 0.2 to 1.1 ps, listed, and not
-       mended by the three designs of ``runs/r23-other-trees.rst``.
+     - core_clk and FF hold better at every corner. The other domains'
+       24 figures are at or under release 1.1's after the leaf balance of
+       ``runs/r24-leaf-balance.rst``, which mended the 8 that release run
+       r22 left worse by 0.2 to 1.1 ps (``runs/r23-other-trees.rst``).
    * - 24
      - In shift mode one test clock drives all four trees, so a skew figure
        per clock means nothing there.
@@ -235,7 +236,7 @@ release 1.2 (``runs/r22-release.rst``).
      - The tree aims hold in func mode only; shift is judged by its hold
        slack and the shift clock window.
      - sign-off slack in shift mode, ``make shift-clock-window``
-     - +7.9 ps of hold at FF; window 49 ps.
+     - +8.1 ps of hold at FF; window 52 ps.
 
 Mutant survivors
 ----------------

@@ -12,14 +12,16 @@ it and loads its packets into two 64x256 staging macros. The die is
 246.24 x 123.12 um with 43,126 placed cells, 897 of them spare cells for
 metal-only fixes, and six macros.
 
-This is release 1.2. Every figure below comes from release run r22 at
-commit b7d126c, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+This is release 1.2. Every figure below comes from release run r26 at
+commit a7ced5d, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout, which gave SIGNOFF PASS with every one of the project's own checks
 passing. Release 1.2 has the RTL, the function, the placement and the spare
 cells of release 1.1 (commit 8c58e25), which the sign-off command's frozen
 check confirmed against the 1.1 layout, and a core_clk tree built to a
 plan: 42.6 ps of skew and 288.2 ps of insertion at SS, against 79.1 and
-330.0 ps in release 1.1.
+330.0 ps in release 1.1. The sdi_clk, frl_clk and ring_clk trees are
+balanced on the routed layout and have no more skew or insertion than in
+release 1.1 at any corner.
 
 Views
 -----
@@ -73,7 +75,7 @@ Hold buffers
      - Share of standard-cell area
      - Limit
    * - 3,554
-     - 298.2 um2 of 6,899.4 um2
+     - 298.2 um2 of 6,899.6 um2
      - 4.32%
      - under 8%
 

@@ -69,7 +69,7 @@ register behind a clock gate would be clocked.
 mode and corner and fails on a missing or broken view, a warning about an
 object, an unconstrained endpoint or a negative slack. It prints the worst
 slacks beside those of the sign-off run on the same GDS. On the release
-layout (run r22) the views read setup slack within 6.0 ps and hold slack
+layout (run r26) the views read setup slack within 6.0 ps and hold slack
 within 0.9 ps of sign-off's, which extracts its own parasitics. On an
 earlier layout, with sign-off's SPEF in place of frl_bridge.spef, the two
 agreed to 0.1 ps at SS in functional mode.
@@ -180,10 +180,10 @@ Shift clock
 -----------
 
 During shift, each of the four clock ports must see the tester clock within
-49 ps of every other port, measured at the block's pins. The bound is set by
+52 ps of every other port, measured at the block's pins. The bound is set by
 the hold budgets of the scan ports, which count from the block's mean clock
-arrival, a core_clk macro clock pin on this layout. scan_in[15], which
-starts a ring_clk chain, fails first when core_clk is early or ring_clk
+arrival, a core_clk macro clock pin on this layout. scan_in[5], which
+starts an sdi_clk chain, fails first when core_clk is early or sdi_clk
 late, and scan_out[15] when ring_clk is early or core_clk late. The scan
 links between domains pass through lockup latches and tolerate about 4.4 ns,
 which is why frl_clk, whose chains reach no scan port, can move much further.
@@ -192,7 +192,7 @@ stage pads where needed. Releases 1.0 and 1.1 allowed 30 and 29 ps.
 
 The table gives how far one port can move with the other three balanced.
 Each figure is the smallest at FF and SS, with the layout flow's parasitics
-and, in brackets, with those that sign-off extracts (release run r22). You
+and, in brackets, with those that sign-off extracts (release run r26). You
 can derive the figures again for a new layout with
 ``make shift-clock-window``.
 
@@ -204,20 +204,20 @@ can derive the figures again for a new layout with
      - Late by at most (ps)
      - Limiting path
    * - core_clk
-     - 49 (51)
-     - 61 (61)
-     - scan_in[15] hold; scan_out[15] hold
+     - 52 (54)
+     - 55 (54)
+     - scan_in[5] hold; scan_out[15] hold
    * - sdi_clk
-     - 61 (66)
-     - 49 (51)
+     - 62 (66)
+     - 52 (54)
      - scan_out[3] hold; scan_in[5] hold
    * - frl_clk
-     - 4,539 (4,538)
-     - 4,643 (4,643)
+     - 4,438 (4,437)
+     - 4,579 (4,581)
      - lockup latch setup (scan_lockup_core_frl, scan_lockup_frl_ring)
    * - ring_clk
-     - 62 (61)
-     - 51 (51)
+     - 55 (54)
+     - 59 (58)
      - scan_out[15] hold; scan_in[15] hold
 
 Sink requirements
@@ -274,7 +274,7 @@ The LEF and the pin files stay as they are.
 Power
 -----
 
-The block draws 49.6 mW at the workload (run r22), of which the six macros'
+The block draws 49.6 mW at the workload (run r26), of which the six macros'
 3 mW each and their Liberty power make 36.0 mW and the clock trees 3.9 mW. The macro figures rest on
 the fakeram's typical-only model, so power and drop are estimates.
 
@@ -287,7 +287,7 @@ block and VSS three. Place the chip's bumps the same way, or time the drop
 again with your own bump plan.
 
 With these bumps the block's own static drop is 1.74% on VDD and 1.49% on
-VSS (run r22), against its limit of 2% of 0.7 V per rail. The drops of the
+VSS (run r26), against its limit of 2% of 0.7 V per rail. The drops of the
 levels add, so the chip's drop from its supply to these bumps comes on top.
 If the chip's budget per rail is 2% in all, the block leaves it 0.26 points
 on VDD and 0.51 on VSS. A wider budget at chip level, or a third VDD bump

@@ -548,7 +548,7 @@ is wiring and each RS encoder is a few XOR trees. The repair, clock tree, hold
 and scan stages add the rest of the placed instances, about 6,000 in run r10
 (42,307 placed cells) where the plan allowed 15,000. Of these, 3,733 are
 hold buffers. Release 1.1 (run r16) has 42,899 placed cells, of which 897
-are spare cells and 3,429 hold buffers, and release 1.2 (run r22) 43,126,
+are spare cells and 3,429 hold buffers, and release 1.2 (run r26) 43,126,
 of which 3,554 are hold buffers and 38 the core_clk trunk's cells.
 
 The requirements' figure of about 50,000 placed instances assumed a larger
@@ -812,7 +812,7 @@ stage times both modes at SS, TT and FF on extracted wires and repairs what
 is left by sizing and buffering with incremental routing, up to 5 ps of
 hold at every corner and 35 ps of shift hold at each scan port. The closing
 run r10 measured 4.64% of hold buffers, release 1.1 (run r16) 4.19% and
-release 1.2 (run r22) 4.32%.
+release 1.2 (run r26) 4.32%.
 
 Core clock tree
 ~~~~~~~~~~~~~~~
@@ -953,7 +953,7 @@ The layout gives 42.6 ps of skew and 288.2 ps of insertion at SS on the
 flow's own parasitics, 29.7 and 24.9 ps of skew at TT and FF, and the same
 tree on release 1.0's placement comes out within 4 ps of skew and 1 ps of
 insertion, with every trunk cell's arrival equal (``make clock-swing``). The
-run records ``runs/r18-core-clk-cause.rst`` to ``runs/r22-release.rst``
+run records ``runs/r18-core-clk-cause.rst`` to ``runs/r26-release.rst``
 compare the budget with each layout. The extracted wires of the final
 layout are faster than the clock stage's estimate, most on the long trunk
 nets, so every level after the root arrives 10 to 31 ps earlier at SS than
@@ -1019,6 +1019,32 @@ result, and finishes with flavours alone. The routed result is kept only
 where it scores at least as well as the exact one. Each tree has a run of
 its own (stages ``5_6_sdi``, ``5_6_frl`` and ``5_6_balance``), so a tree
 whose routed result is refused leaves nothing of it for the next.
+
+On release 1.2's layout (run r26) the stage kept 11 changes for sdi_clk and
+6 for frl_clk after routing, and 2 exact changes for ring_clk, whose routed
+result read up to 0.4 ps worse and was refused
+(``runs/r24-leaf-balance.rst``). ``make clock-tree`` then reads:
+
+.. list-table:: Skew and insertion in ps at SS / TT / FF, release 1.1 (run r16) in brackets
+   :header-rows: 1
+
+   * - Clock
+     - Skew
+     - Insertion
+   * - sdi_clk
+     - 8.2 / 7.0 / 10.8 (15.1 / 8.2 / 11.0)
+     - 195.7 / 139.7 / 111.9 (205.9 / 143.8 / 113.4)
+   * - frl_clk
+     - 1.8 / 1.9 / 2.1 (5.2 / 2.7 / 2.2)
+     - 161.2 / 113.8 / 88.2 (172.0 / 119.2 / 90.7)
+   * - ring_clk
+     - 3.0 / 3.2 / 3.3 (3.1 / 3.2 / 3.4)
+     - 170.3 / 122.1 / 95.7 (190.8 / 134.6 / 103.4)
+
+The smallest margins are 0.1 ps at frl_clk FF and below 0.05 ps at
+ring_clk TT. The flow repeats exactly at its fixed thread count, so a
+rebuild gives these figures, but a change anywhere in the routed layout can
+move them by that much.
 
 Spare cells
 -----------

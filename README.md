@@ -18,15 +18,16 @@ dark grey. The 39 spare groups are the short magenta bars. Other logic is
 light grey, and the pins are red ticks on the edges. The core_clk tree is
 drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree).
 
-**Release 1.2** is commit b7d126c. `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it beside the locked limits (run r22) gave SIGNOFF
+**Release 1.2** is commit a7ced5d. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it beside the locked limits (run r26) gave SIGNOFF
 PASS with the lock and the frozen check against release 1.1 included, and
-every one of the project's own checks passed. The commits after it change
-no part of the layout: they add the records of that run, the plan's
-sentences on the layout's clock figures, clock power, hold buffers and cell
-count, one comment of the trunk generator, and the record of three further
-designs for the sdi_clk, frl_clk and ring_clk trees, none of them kept
-([runs/r23-other-trees.rst](runs/r23-other-trees.rst)).
+every one of the project's own checks passed. It replaces commit b7d126c
+(run r22), which passed the same way but left 8 of the sdi_clk, frl_clk and
+ring_clk trees' 24 figures worse than release 1.1's by 0.2 to 1.1 ps
+([runs/r23-other-trees.rst](runs/r23-other-trees.rst)); a leaf balance of
+those trees after routing now holds all 24 at or under 1.1's
+([runs/r24-leaf-balance.rst](runs/r24-leaf-balance.rst)). The commits
+after a7ced5d change no part of the layout.
 
 **Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
 92068af (run r11). Both stay buildable: `make release-base` rebuilds release
@@ -66,24 +67,30 @@ core_clk to 79.1 ps of skew and FF hold to +2.9 ps
   the stage of release 1.1 moved by 11 and 70 ps.
 - The ECO stage repairs hold up to 5 ps at every corner, and gives every
   scan port 35 ps of hold in shift mode, which widens the shift clock window.
+- A leaf balance after the ECO stage changes single buffers of the sdi_clk,
+  frl_clk and ring_clk trees in place (flavour, or a size whose input vias
+  still land), one tree a stage, and keeps a result only where no figure of
+  the tree gets worse. It brings all three to release 1.1's skew and
+  insertion or below at every corner, which the wires alone had moved by
+  up to 1.1 ps ([doc/plan.rst](doc/plan.rst), Other clock trees).
 - Mutant 15's equivalence now rests on a property proof that the
   repository runs (`make gate-proof`,
   [runs/r17-gate-proof.rst](runs/r17-gate-proof.rst)).
 
 ## Targets and results
 
-Every figure of release 1.2 comes from release run r22 (commit b7d126c),
+Every figure of release 1.2 comes from release run r26 (commit a7ced5d),
 those of release 1.1 from run r16, unless the row names
 another source.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk, 941 ps period) | +166.6 ps | sign-off slack |
-| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.4 ps (FF, func), +7.9 ps (FF, shift) | +2.9 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.2 ps (FF, func), +8.1 ps (FF, shift) | +2.9 ps | sign-off slack |
 | Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | 4.19% | `make hold-share` |
 | Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | 79.1 ps | `make clock-tree` |
 | Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | 330.0 ps | `make clock-tree` |
-| SLVT share | at most 32% of instances | 0.25% | 0.25% | `make slvt-share` |
+| SLVT share | at most 32% of instances | 0.27% | 0.25% | `make slvt-share` |
 | Starting utilization | 52% | 51.95%, 52.24% with the spares (54.83% routed) | same (54.69% routed) | `make check-floorplan`, sign-off placement |
 | Outline | 2:1, long axis west to east | 246.24 x 123.12 um die, as before | same | `make check-floorplan`, sign-off goals, frozen |
 | Pin orders | written, placed exactly | 576 pins at their positions in `pins/` | same | `make check-floorplan`, `make handoff` |
@@ -98,7 +105,7 @@ another source.
 | Spare cells | at their places, tied, unloaded | 897 cells in 39 groups, 1.23% of cell area | same | `make check-spares`, `make spares-check` |
 | No unknown control output after reset | none | none, RTL and routed netlist | none | `make xcheck xcheck-routed` |
 | Scan shift | every chain | 16 chains of 642 to 646 flops | same | `make scan-shift` |
-| Shift clock window | 29 ps or more (integration notes) | 49 ps (flow's parasitics), 51 ps (sign-off's) | 31 ps, 29 ps | `make shift-clock-window` |
+| Shift clock window | 29 ps or more (integration notes) | 52 ps (flow's parasitics), 54 ps (sign-off's) | 31 ps, 29 ps | `make shift-clock-window` |
 | Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | within 5.3 ps setup, 2.4 ps hold | `make handoff-check` |
 | Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | 42,899 | sign-off placement |
 
@@ -118,9 +125,15 @@ layout, in brackets.
 | Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
 |---|---|---|---|---|---|---|
 | core_clk | 42.6 (79.1) | 29.7 (58.3) | 24.9 (46.5) | 288.2 (330.0) | 207.6 (233.9) | 165.1 (181.1) |
-| sdi_clk | 14.1 (15.1) | 8.4 (8.2) | 11.4 (11.0) | 206.3 (205.9) | 144.9 (143.8) | 114.5 (113.4) |
-| frl_clk | 5.7 (5.2) | 3.2 (2.7) | 2.7 (2.2) | 171.6 (172.0) | 118.9 (119.2) | 90.5 (90.7) |
-| ring_clk | 3.0 (3.1) | 3.2 (3.2) | 3.3 (3.4) | 190.4 (190.8) | 134.4 (134.6) | 103.2 (103.4) |
+| sdi_clk | 8.2 (15.1) | 7.0 (8.2) | 10.8 (11.0) | 195.7 (205.9) | 139.7 (143.8) | 111.9 (113.4) |
+| frl_clk | 1.8 (5.2) | 1.9 (2.7) | 2.1 (2.2) | 161.2 (172.0) | 113.8 (119.2) | 88.2 (90.7) |
+| ring_clk | 3.0 (3.1) | 3.2 (3.2) | 3.3 (3.4) | 170.3 (190.8) | 122.1 (134.6) | 95.7 (103.4) |
+
+The sdi_clk, frl_clk and ring_clk figures come after the leaf balance
+([runs/r24-leaf-balance.rst](runs/r24-leaf-balance.rst)). Their smallest
+margins under release 1.1 are at frl_clk FF (2.15 ps against 2.2) and
+ring_clk TT (3.16 ps against 3.2), so a change to the routed layout can
+move them above 1.1's; the balance stages then run again on the new layout.
 
 The macros' clocks arrive ahead of the registers that drive their inputs by
 14.2 to 26.0 ps at SS and 11.2 to 15.6 ps at FF (u_rb0 18.2 and 13.4,
@@ -141,7 +154,8 @@ best of the designs tried, 3.86 mW).
 
 ## Closed and open
 
-Closed in release 1.2: the designed core_clk top, the tree shown not to
+Closed in release 1.2: the other three trees no worse than release 1.1 at
+any corner, the designed core_clk top, the tree shown not to
 swing between placements, the macro advance chosen by the budget, hold at
 FF above 5 ps, and mutant 15's argument on a committed proof. Closed in
 release 1.1: the spare cells and their check, the frozen check against
@@ -157,15 +171,6 @@ stand alone, and the shift clock balance
 Missed in release 1.2, listed with the cause in
 [runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
 
-- The other three clock trees have the same cells at the same places as in
-  release 1.1, but after routing 8 of their 24 figures above are worse than
-  1.1's by 0.2 to 1.1 ps (sdi_clk skew at TT and FF and insertion at every
-  corner, frl_clk skew at every corner), through the wires that now cross
-  the core_clk trunk. The release's gate that they be no worse is therefore
-  not met by that much. Three later designs (threshold voltage of their
-  buffers, the builder with tighter skew aims, and leaves resized after
-  routing) did not hold all 24 figures either, and none was kept
-  ([runs/r23-other-trees.rst](runs/r23-other-trees.rst)).
 - Clock power is 24% over release 1.1's, against the aim of 10%.
 - Below one tap the tree builder chose one level of leaves on one placement
   and two on the other, so those 278 registers move by 11.6 ps between
@@ -177,7 +182,7 @@ block cannot settle them alone:
 - The sink must accept line pairs as quads in column order. The fixed
   1,024-pixel buffers cannot hold a line while the line before it is sent.
 - The chip's test patterns must pulse one clock port per capture cycle, and
-  shift must hold the four clock ports within 49 ps of each other. Sign-off
+  shift must hold the four clock ports within 52 ps of each other. Sign-off
   does not time capture.
 - The chip's own IR drop adds to the block's 1.74%.
 
