@@ -190,44 +190,158 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/gds.py
 	@tail -3 $(LAYOUT_DIR)/logs/6_final_gds.log
 
 # Hand-off views
+# $(1) folder of the final views, $(2) hand-off folder
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_RUN  = mkdir -p $(HANDOFF_DIR)/logs; PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-               LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_RUN  = mkdir -p $(2)/logs; PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+               LAYOUT_DIR=$(1) HANDOFF_DIR=$(2)
 
-.PHONY: handoff
-handoff: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_FLOW)/handoff.tcl $(LAYOUT_FLOW)/handoff_sdc.tcl
+define handoff_views
 	@for view in abstract ss tt ff; do \
 	    echo "handoff: $$view"; \
 	    $(HANDOFF_RUN) HANDOFF_VIEW=$$view laypnr -exit $(LAYOUT_FLOW)/handoff.tcl \
-	        > $(HANDOFF_DIR)/logs/$$view.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$$view.log; exit 1; }; \
+	        > $(2)/logs/$$view.log 2>&1 || { tail -20 $(2)/logs/$$view.log; exit 1; }; \
 	done
 	@for mode in func shift; do \
 	    echo "handoff: $$mode constraints"; \
 	    $(HANDOFF_RUN) HANDOFF_VIEW=$$mode laypnr -exit $(LAYOUT_FLOW)/handoff_sdc.tcl \
-	        > $(HANDOFF_DIR)/logs/$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$$mode.log; exit 1; }; \
-	    tail -1 $(HANDOFF_DIR)/logs/$$mode.log; \
+	        > $(2)/logs/$$mode.log 2>&1 || { tail -20 $(2)/logs/$$mode.log; exit 1; }; \
+	    tail -1 $(2)/logs/$$mode.log; \
 	done
-	@cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/frl_bridge.gds
-	@cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/frl_bridge.v
-	@cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/frl_bridge.spef
-	@ls $(HANDOFF_DIR)
+	@cp $(1)/6_final.gds $(2)/frl_bridge.gds
+	@cp $(1)/6_final.v $(2)/frl_bridge.v
+	@cp $(1)/6_final.spef $(2)/frl_bridge.spef
+	@ls $(2)
+endef
+
+.PHONY: handoff status-fix-handoff status-fix-abstract-check
+handoff: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_FLOW)/handoff.tcl $(LAYOUT_FLOW)/handoff_sdc.tcl
+	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR))
+
+# Hand-off views of the status fix
+# The fix's final views are taken as they stand, and none is a prerequisite,
+# so that no rule of the main flow runs from here.
+FIX_VIEW_FILES = $(foreach view,def odb v spef gds,$(FIX_LAYOUT)/6_final.$(view))
+
+status-fix-handoff: $(LAYOUT_FLOW)/handoff.tcl $(LAYOUT_FLOW)/handoff_sdc.tcl
+	@for file in $(FIX_VIEW_FILES); do \
+	    test -s $$file || { echo "handoff: no $$file, route the status fix first"; exit 1; }; \
+	done
+	@echo "handoff: status fix views of $(FIX_LAYOUT) into $(FIX_HANDOFF)"
+	$(call handoff_views,$(FIX_LAYOUT),$(FIX_HANDOFF))
+
+# The fix changes wiring alone, so its abstract and pin files must equal
+# those of the layout that it was made on. Both are written here afresh.
+# The fix's database is read from DEF, which lists the supply pins first,
+# so the LEF's pin blocks are also compared in name order.
+FIX_ABSTRACT_DIR = $(FIX_CHECK_DIR)/abstract
+LEF_PINS_SORTED  = python3 -c 'import re, sys; \
+    block = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.M | re.S); \
+    texts = [open(path).read() for path in sys.argv[1:]]; \
+    forms = [(block.sub("", text), sorted(match.group(0) for match in block.finditer(text))) for text in texts]; \
+    sys.exit(0 if forms[0] == forms[1] else 1)'
+
+status-fix-abstract-check: $(LAYOUT_FLOW)/handoff.tcl
+	@test -s $(FIX_LAYOUT)/6_final.odb || { echo "abstract: no $(FIX_LAYOUT)/6_final.odb"; exit 1; }
+	@for layout in base:$(LAYOUT_DIR) fix:$(FIX_LAYOUT); do \
+	    out=$(FIX_ABSTRACT_DIR)/$${layout%%:*}; rm -rf $$out; mkdir -p $$out; \
+	    echo "abstract: LEF and pin files of $${layout#*:}/6_final.odb"; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$${layout#*:} HANDOFF_DIR=$$out \
+	        HANDOFF_VIEW=abstract laypnr -exit $(LAYOUT_FLOW)/handoff.tcl > $$out/abstract.log 2>&1 \
+	        || { tail -20 $$out/abstract.log; exit 1; }; \
+	done
+	@status=0; \
+	for view in frl_bridge.lef pins_west.txt pins_east.txt pins_north.txt pins_south.txt frl_bridge_spares.txt; do \
+	    if ! test -s $(FIX_ABSTRACT_DIR)/base/$$view; then echo "abstract: $$view not written"; status=1; \
+	    elif cmp -s $(FIX_ABSTRACT_DIR)/base/$$view $(FIX_ABSTRACT_DIR)/fix/$$view; then echo "abstract: $$view same"; \
+	    elif [ $$view = frl_bridge.lef ] && $(LEF_PINS_SORTED) $(FIX_ABSTRACT_DIR)/base/$$view $(FIX_ABSTRACT_DIR)/fix/$$view; then \
+	        echo "abstract: $$view same, pins in another order"; \
+	    else echo "abstract: $$view differs"; diff $(FIX_ABSTRACT_DIR)/base/$$view $(FIX_ABSTRACT_DIR)/fix/$$view | head -10; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "status-fix-abstract-check: PASS, LEF, pin and spare files as in $(LAYOUT_DIR)"; \
+	else echo "status-fix-abstract-check: FAIL"; fi; \
+	exit $$status
 
 # Metal-only fix with spare cells
-# The fix runs on a copy of the final layout's views in a folder of its own
-# and leaves the released layout as it is. METAL_ECO_EDITS names its edits.
-METAL_ECO_DIR   ?= $(BUILD)/eco/spare-trial
-METAL_ECO_EDITS ?= eco/spare_trial/edits.tcl
+# A fix edits the final database with an edits file, unroutes the nets whose
+# pins change and routes them alone from the patched DEF, with every other
+# net held as special wiring. The splice puts their new wiring into the
+# patched DEF and fails on any other difference from the released DEF. The
+# fix's views go to a folder of its own.
+#
+# The released layout is built here only where it is missing, and never
+# rebuilt for a fix. A fix with a base hash checks it instead.
+METAL_ECO_DIR      ?= $(BUILD)/eco/spare-trial
+METAL_ECO_EDITS    ?= eco/spare_trial/edits.tcl
+METAL_ECO_BASE     ?=
+METAL_ECO_BASE_DEF ?= $(LAYOUT_DIR)/6_final.def
+METAL_ECO_NEEDS    := $(if $(wildcard $(METAL_ECO_BASE_DEF)),,$(LAYOUT_DIR)/6_final.def)
+METAL_ECO_FILES    := $(LAYOUT_COMMON) constraints/func_scan.sdc spares/spares.txt \
+                      $(LAYOUT_FLOW)/metal_eco.tcl $(LAYOUT_FLOW)/metal_eco_route.tcl scripts/metal_eco_splice.py
 
-.PHONY: metal-eco
-metal-eco: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/metal_eco.tcl $(METAL_ECO_EDITS)
-	@mkdir -p $(METAL_ECO_DIR)/logs
-	@echo "layout: metal-only fix $(METAL_ECO_EDITS) in $(METAL_ECO_DIR)"
+# laypnr's own check for opens, dead ends and rings, which the ECO scripts
+# call by this name
+WIRING_CHECK := check_wiring
+
+# Run one step of a fix in laypnr
+# $(1) folder, $(2) edits, $(3) step, $(4) script, $(5) log
+metal_eco_step = $(LAYOUT_ENV) WIRING_CHECK=$(WIRING_CHECK) ECO_DIR=$(1) METAL_ECO_EDITS=$(2) METAL_ECO_STEP=$(3) \
+    laypnr -exit $(4) > $(1)/logs/$(5).log 2>&1 \
+    || { tail -30 $(1)/logs/$(5).log; rm -f $(1)/6_final.def; echo "layout: metal-only fix failed, log in $(1)/logs/$(5).log"; exit 1; }
+
+# Make a fix
+# $(1) folder, $(2) edits, $(3) base hash or nothing
+define metal_eco
+	@mkdir -p $(1)/logs
+	@rm -f $(1)/6_*
+	@echo "layout: metal-only fix $(2) in $(1)"
+	@$(if $(3),sed 's|  .*|  $(METAL_ECO_BASE_DEF)|' $(3) | sha256sum --check --quiet \
+	    || { echo "layout: $(METAL_ECO_BASE_DEF) does not match $(3) and no fix is made"; exit 1; }; \
+	    echo "layout: $(METAL_ECO_BASE_DEF) matches $(3)",echo "layout: no base hash is given and $(METAL_ECO_BASE_DEF) is taken as it is")
 	@start=$$(date +%s); \
-	$(LAYOUT_ENV) ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_EDITS=$(METAL_ECO_EDITS) \
-	    laypnr -exit $(LAYOUT_FLOW)/metal_eco.tcl > $(METAL_ECO_DIR)/logs/metal_eco.log 2>&1 \
-	    || { tail -30 $(METAL_ECO_DIR)/logs/metal_eco.log; echo "layout: metal-only fix failed"; exit 1; }; \
-	echo "layout: metal-only fix took $$(( $$(date +%s) - start )) s"; \
-	grep '^eco:' $(METAL_ECO_DIR)/logs/metal_eco.log
+	$(call metal_eco_step,$(1),$(2),edit,$(LAYOUT_FLOW)/metal_eco.tcl,6_1_edit); \
+	$(call metal_eco_step,$(1),$(2),route,$(LAYOUT_FLOW)/metal_eco_route.tcl,6_2_route); \
+	python3 scripts/metal_eco_splice.py --base $(METAL_ECO_BASE_DEF) --eco-dir $(1) \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(1)/logs/6_3_splice.log 2>&1 \
+	    || { cat $(1)/logs/6_3_splice.log; rm -f $(1)/6_final.def; echo "layout: metal-only fix failed in the splice"; exit 1; }; \
+	$(call metal_eco_step,$(1),$(2),load,$(LAYOUT_FLOW)/metal_eco.tcl,6_4_load); \
+	$(call metal_eco_step,$(1),$(2),final,$(LAYOUT_FLOW)/metal_eco.tcl,6_5_final); \
+	grep -h '^eco:' $(addprefix $(1)/logs/,6_1_edit.log 6_2_route.log 6_3_splice.log 6_5_final.log); \
+	echo "layout: metal-only fix took $$(( $$(date +%s) - start )) s, $$(sha256sum $(1)/6_final.def)"
+endef
+
+.PHONY: metal-eco metal-eco-status-fix
+
+metal-eco: $(METAL_ECO_NEEDS)
+	$(call metal_eco,$(METAL_ECO_DIR),$(METAL_ECO_EDITS),$(METAL_ECO_BASE))
+
+# Status fix of release 1.3
+# The Makefile names these folders after this file is read, so the rules
+# below take the same names from here.
+FIX_DIR    ?= $(BUILD)/eco/status_fix
+FIX_LAYOUT ?= $(FIX_DIR)/layout
+FIX_EDITS  := eco/status_fix/edits.tcl
+FIX_BASE   := eco/status_fix/base.sha256
+
+metal-eco-status-fix: $(FIX_LAYOUT)/6_final.gds
+
+$(FIX_LAYOUT)/inputs.stamp: $(FIX_EDITS) $(FIX_BASE) $(METAL_ECO_FILES) FORCE
+	$(stamp)
+
+$(FIX_LAYOUT)/6_final.def: $(FIX_LAYOUT)/inputs.stamp $(METAL_ECO_NEEDS)
+	$(call metal_eco,$(FIX_LAYOUT),$(FIX_EDITS),$(FIX_BASE))
+
+$(FIX_LAYOUT)/6_final.odb $(FIX_LAYOUT)/6_final.v $(FIX_LAYOUT)/6_final.spef: $(FIX_LAYOUT)/6_final.def
+
+# Merge the fix's GDS as the release's, and count its vias against the
+# release's GDS, because a DEF read from another folder can lose its vias.
+$(FIX_LAYOUT)/6_final.gds: $(FIX_LAYOUT)/6_final.def $(LAYOUT_FLOW)/gds.py scripts/gds_vias.py
+	@echo "layout: $@"
+	@PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$< GDS_OUT=$@ \
+	    klayout -zz -r $(LAYOUT_FLOW)/gds.py > $(FIX_LAYOUT)/logs/6_final_gds.log 2>&1 \
+	    || { tail -20 $(FIX_LAYOUT)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -2 $(FIX_LAYOUT)/logs/6_final_gds.log
+	@python3 scripts/gds_vias.py --base-def $(METAL_ECO_BASE_DEF) --base-gds $(LAYOUT_DIR)/6_final.gds \
+	    --def $< --gds $@ || { rm -f $@; exit 1; }
 
 # Clock tree on two placements
 # The clock stage runs on release 1.0's scan-stage database and on this
