@@ -26,14 +26,64 @@ hold-share:
 	$(call layout_check,hold_share,,hold_share)
 
 # Spare cells at their listed places, tied and unloaded
+# SPARES_USED names a metal-only fix's list of the spare pins that it
+# connects, which are held to their listed nets instead.
 check-spares:
-	$(call layout_check,check_spares,,check_spares)
+	$(call layout_check,check_spares,$(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)),check_spares)
 
 # Measure every corner, also after one has failed, with make -k
 clock-tree: clock-tree-ss clock-tree-tt clock-tree-ff
 
 clock-tree-ss clock-tree-tt clock-tree-ff: clock-tree-%:
 	$(call layout_check,clock_tree,CHECK_CORNER=$* CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF),clock_tree_$*)
+
+# Clock trees of a metal-only fix against its base layout
+# No clock wire may move in such a fix, so each tree's sinks, insertion delay,
+# skew and end sinks must equal the base layout's at every corner, as printed
+# to 0.1 ps. The earliest arrival is shown beside the base's: a new wire that
+# crosses a clock wire on the next layer adds a few aF to it, which can move a
+# figure that lies on a rounding step by 0.1 ps. The base is measured again in
+# a folder of its own.
+CLOCK_BASE_DEF  ?= $(LAYOUT_DIR)/6_final.def
+CLOCK_BASE_SPEF ?= $(LAYOUT_DIR)/6_final.spef
+CLOCK_BASE_LOGS ?= $(CHECK_LOGS)/clock_base
+
+.PHONY: clock-tree-unchanged
+
+clock-tree-unchanged: clock-tree
+	@mkdir -p $(CLOCK_BASE_LOGS)
+	@echo "check: clock trees of the base layout $(CLOCK_BASE_DEF)"
+	@status=0; \
+	$(MAKE) --no-print-directory -k clock-tree CHECK_DEF=$(CLOCK_BASE_DEF) CHECK_SPEF=$(CLOCK_BASE_SPEF) \
+	    CHECK_LOGS=$(CLOCK_BASE_LOGS) > $(CLOCK_BASE_LOGS)/clock_tree.log 2>&1 \
+	    || { grep '^clock_tree: FAIL' $(CLOCK_BASE_LOGS)/clock_tree.log; status=1; }; \
+	printf "clock-tree-unchanged: %-6s %-9s %6s %8s %8s %8s\n" corner clock sinks "min ps" "max ps" "skew ps"; \
+	for corner in ss tt ff; do \
+	    awk -v corner=$$corner ' \
+	        FNR == 1 { file++ } \
+	        /^[A-Za-z_][A-Za-z0-9_]* +[0-9]+ +-?[0-9.]+ +-?[0-9.]+ +-?[0-9.]+$$/ { \
+	            clock = $$1; figures[file, clock] = $$2 " " $$3 " " $$4 " " $$5; clocks[file]++; \
+	            if (file == 2) order[clocks[2]] = clock; next } \
+	        $$1 == "earliest" || $$1 == "latest" { ends[file, clock] = ends[file, clock] " " $$2 } \
+	        END { \
+	            if (clocks[1] == 0 || clocks[1] != clocks[2]) { \
+	                printf "clock-tree-unchanged: FAIL at %s, %d trees in the base and %d in the layout\n", \
+	                    corner, clocks[1], clocks[2]; exit 1 } \
+	            for (i = 1; i <= clocks[2]; i++) { \
+	                clock = order[i]; split(figures[2, clock], value, " "); split(figures[1, clock], base, " "); \
+	                if (value[1] != base[1] || value[3] != base[3] || value[4] != base[4]) { \
+	                    verdict = "differs, base " figures[1, clock]; bad = 1 } \
+	                else if (ends[1, clock] != ends[2, clock]) { verdict = "other end sinks than the base"; bad = 1 } \
+	                else if (value[2] != base[2]) verdict = "same, earliest arrival " base[2] " in the base"; \
+	                else verdict = "same"; \
+	                printf "clock-tree-unchanged: %-6s %-9s %6d %8.1f %8.1f %8.1f  %s\n", \
+	                    corner, clock, value[1], value[2], value[3], value[4], verdict } \
+	            exit bad }' \
+	        $(CLOCK_BASE_LOGS)/clock_tree_$$corner.log $(CHECK_LOGS)/clock_tree_$$corner.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "clock-tree-unchanged: PASS, every tree as in $(CLOCK_BASE_DEF) at ss, tt and ff"; \
+	else echo "clock-tree-unchanged: FAIL against $(CLOCK_BASE_DEF)"; fi; \
+	exit $$status
 
 # Spread of the ingress units, their sdi_clk tree and their wire
 # Both corners share one session, so the kit's notes on cells that differ
@@ -95,9 +145,10 @@ shift-clock-window shift-clock-window-ff shift-clock-window-ss: SHELL := /bin/ba
 # The target prints the slacks beside sign-off's and fails on a missing,
 # broken or unconstrained view.
 SIGNOFF_DIR          ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_DEF          ?= $(LAYOUT_DIR)/6_final.def
 HANDOFF_CHECK_OUT    ?= $(BUILD)/checks/handoff
 HANDOFF_CHECK_TIMER  := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_SIGNOFF=$(SIGNOFF_DIR) \
-                        CHECK_WORK=$(HANDOFF_CHECK_OUT) sta -threads 4 -no_init -no_splash -exit
+                        CHECK_DEF=$(HANDOFF_DEF) CHECK_WORK=$(HANDOFF_CHECK_OUT) sta -threads 4 -no_init -no_splash -exit
 HANDOFF_CHECKS       := $(foreach mode,func shift,$(foreach corner,ss tt ff,handoff-check-$(mode)-$(corner)))
 
 .PHONY: handoff-check $(HANDOFF_CHECKS)
@@ -140,3 +191,60 @@ gate-proof-prove gate-proof-cover: gate-proof-%:
 	    || { echo "gate-proof: FAIL, $* task status is not PASS"; exit 1; }
 
 gate-proof-prove gate-proof-cover: SHELL := /bin/bash
+
+# Release 1.3 status fix
+# The checks run on the fix's final views as they stand, with their output
+# under FIX_CHECK_DIR. Those views are given to make as old files, so that
+# no rule of the fix's route or of the main flow runs from here.
+FIX_VIEWS         ?= $(FIX_LAYOUT)/6_final
+FIX_SPARES_USED   := eco/status_fix/spares_used.txt
+FIX_CHECK_TARGETS += slvt-share hold-share check-spares clock-tree-unchanged shift-clock-window
+FIX_CHECK_VARS    += CHECK_DEF=$(FIX_VIEWS).def CHECK_SPEF=$(FIX_VIEWS).spef CHECK_LOGS=$(FIX_CHECK_DIR)/logs \
+                     SPARES_USED=$(FIX_SPARES_USED) WINDOW_NETLIST=$(FIX_VIEWS).v WINDOW_SPEF=$(FIX_VIEWS).spef \
+                     WINDOW_OUT=$(FIX_CHECK_DIR)/shift-clock-window
+FIX_OLD_FILES     += $(FIX_VIEWS).def $(FIX_VIEWS).spef $(FIX_VIEWS).v
+
+.PHONY: status-fix-checks status-fix-handoff-check status-fix-picture
+
+status-fix-checks:
+	@for view in def spef v; do \
+	    test -s $(FIX_VIEWS).$$view || { echo "status-fix-checks: FAIL, no $(FIX_VIEWS).$$view"; exit 1; }; \
+	done
+	@mkdir -p $(FIX_CHECK_DIR)
+	@echo "status-fix-checks: $(words $(FIX_CHECK_TARGETS)) checks of $(FIX_VIEWS), output in $(FIX_CHECK_DIR)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k $(addprefix -o ,$(FIX_OLD_FILES)) $(FIX_CHECK_TARGETS) $(FIX_CHECK_VARS) 2>&1 \
+	    | tee $(FIX_CHECK_DIR)/checks.log; \
+	status=$${PIPESTATUS[0]}; \
+	failed=$$(for check in $(FIX_CHECK_TARGETS); do \
+	    grep -q -E "^make.*(\*\*\* \[[^]]*: $$check\] |Target '$$check' not remade)" $(FIX_CHECK_DIR)/checks.log \
+	        && echo $$check; done); \
+	echo "status-fix-checks: took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status = 0 ]; then echo "status-fix-checks: PASS, $(words $(FIX_CHECK_TARGETS)) checks"; \
+	else echo "status-fix-checks: FAIL," $${failed:-make stopped}; exit 1; fi
+
+status-fix-checks: SHELL := /bin/bash
+
+# Hand-off views of the fix against its own sign-off run
+FIX_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_status_fix
+
+status-fix-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(FIX_HANDOFF) SIGNOFF_DIR=$(FIX_SIGNOFF_DIR) \
+	    HANDOFF_DEF=$(FIX_VIEWS).def HANDOFF_CHECK_OUT=$(FIX_CHECK_DIR)/handoff
+
+# Picture of the fix over the layout
+# The changed nets are found by comparing the wiring of every net with the
+# base layout's.
+FIX_PICTURE := doc/eco_status_fix.png
+
+status-fix-picture:
+	@for def in $(LAYOUT_DIR)/6_final.def $(FIX_VIEWS).def; do \
+	    test -s $$def || { echo "status-fix-picture: no $$def"; exit 1; }; \
+	done
+	@mkdir -p $(FIX_CHECK_DIR)/logs
+	@echo "picture: $(FIX_PICTURE)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ECO_PICTURE_BASE=$(LAYOUT_DIR)/6_final.def ECO_PICTURE_DEF=$(FIX_VIEWS).def \
+	    ECO_PICTURE_SPARES=$(FIX_SPARES_USED) ECO_PICTURE_PNG=$(FIX_PICTURE) \
+	    $(PYTHON_EXE) $(LAYOUT_FLOW)/eco_picture.py > $(FIX_CHECK_DIR)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(FIX_CHECK_DIR)/logs/eco_picture.log; exit 1; }
+	@cat $(FIX_CHECK_DIR)/logs/eco_picture.log

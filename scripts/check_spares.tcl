@@ -43,6 +43,38 @@ if {$bound_um eq ""} {
   fail "the list states no distance bound"
 }
 
+# Read the pins that a metal-only fix has taken
+# Each line names a spare, one of its pins and the net that the fix put the
+# pin on. Those pins are held to their nets, and the other pins of every
+# spare to the tie rules below. A tie cell is listed where its net has
+# gained a load outside the spares.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  puts "used spare pins from $::env(SPARES_USED)"
+  set file [open $::env(SPARES_USED)]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      fail "unread line in the used list: $line"
+      continue
+    }
+    lassign $line name pin net_name
+    if {![dict exists $listed $name]} {
+      fail "$name in the used list is not a listed spare"
+    } elseif {[dict exists $used $name $pin]} {
+      fail "$name/$pin is in the used list twice"
+    } else {
+      dict set used $name $pin $net_name
+    }
+  }
+  close $file
+  if {[dict size $used] == 0} {
+    fail "the used list names no spare pin"
+  }
+}
+
 # Check each listed spare's master, place, orientation and status
 set found 0
 set misplaced 0
@@ -96,6 +128,7 @@ if {$found == [dict size $listed] && $misplaced == 0 && $extra == 0} {
 # An input may only be on a tie cell of its own group, and an output may
 # drive nothing. A tie cell may only drive spares of its own group.
 set bad_connections 0
+set used_found 0
 dict for {name entry} $listed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -110,6 +143,16 @@ dict for {name entry} $listed {
     }
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
+    if {[dict exists $used $name $pin]} {
+      incr used_found
+      set wanted [dict get $used $name $pin]
+      set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {$actual ne $wanted} {
+        fail "$name/$pin is on $actual, listed as used on $wanted"
+        incr bad_connections
+      }
+      continue
+    }
     if {[$iterm isInputSignal]} {
       if {$net eq "NULL"} {
         fail "$name/$pin is open"
@@ -153,8 +196,16 @@ dict for {name entry} $listed {
     }
   }
 }
-if {$bad_connections == 0} {
+set used_pins [llength [concat {*}[lmap {name pins} $used {dict keys $pins}]]]
+if {$used_found != $used_pins} {
+  fail "[expr {$used_pins - $used_found}] pins of the used list are not signal pins of their spares"
+  incr bad_connections
+}
+if {$bad_connections == 0 && $used_pins == 0} {
   pass "every spare input on a tie cell of its group, every spare output unloaded"
+} elseif {$bad_connections == 0} {
+  pass "$used_pins used pins of [dict size $used] spares on their listed nets"
+  pass "every other spare input on a tie cell of its group, every other spare output unloaded"
 }
 
 # Measure the area share and the reach of the groups
