@@ -259,8 +259,9 @@ exactly four bytes long, byte 0 equals the node address, bit 7 of byte 1 is 0
 and the operation is 01 or 10. It then leaves with bit 7 of byte 1 set, and a
 read leaves with byte 3 replaced by the register's value. A write takes effect
 when the frame is taken. A frame addressed to this node that is not taken sets
-MALFORMED and passes unchanged. Frames for other nodes and frames with the
-acknowledge bit set pass unchanged.
+MALFORMED and passes unchanged. This includes a frame with the acknowledge bit
+set, so a frame that this node has already answered sets MALFORMED if it comes
+round again. Frames for other nodes pass unchanged and set nothing.
 
 After ring_rst_n is released, ring_rx is ignored (and not forwarded) until
 ring_rx_valid has been low in one cycle. While the ring node is in reset
@@ -323,13 +324,13 @@ returns 0 and a write to one is acknowledged and has no effect.
    * - 0x08
      - STATUS
      - R/W1C
-     - 0x00
+     - 0x00 (core reset)
      - [3:0] OVERFLOW per link, [4] LINE_ERROR, [5] UNDERFLOW,
        [6] WRITE_REFUSED, [7] LANE_OVERFLOW
    * - 0x09
      - STATE
      - RO
-     - 0x00
+     - 0x00 (core reset)
      - [0] COMMIT_PENDING, [1] ACTIVE_BANK, [2] PKT_VALID, [3] VIDEO_ACTIVE,
        [4] CMD_BUSY
    * - 0x0A
@@ -349,12 +350,40 @@ released. STATUS and STATE bits [3:0] are copies of core state and follow it
 within 16 ring_clk cycles. The STATUS bits are sticky: set by the event, cleared
 when you write 1 to them (the clear is a command, see below).
 
+UNDERFLOW is set in every frl_clk cycle in which the lanes send an idle word
+after the egress's first read since the last flush. A clear while the
+underflow goes on is therefore undone at once, and UNDERFLOW reads 1 again in
+the next read. This holds from release 1.3. Release 1.2 sets UNDERFLOW only
+when an underflow begins, so after such a clear it reads 0 while the lanes
+still send idle words.
+
+Because STATUS and STATE bits [3:0] are kept in the core, their reset values
+are those of a core reset. They read 0x00 from 16 ring_clk cycles after
+core_rst_n is released. While core_rst_n is held low, the ring side keeps the
+last copy it took before the reset, so you read the values that the core had
+just before it, however long the reset lasts. ring_rst_n alone clears neither
+the core's state nor what you read: the copy is refreshed before the first
+frame after the release can be answered, so that frame already returns the
+core's values.
+
 Commands
 ~~~~~~~~
 
 A write to CMD or a write of any 1 to STATUS starts a command. CMD_BUSY is 1
 from that write until the core has taken the command. While CMD_BUSY is 1, a
 write to CMD, STATUS, SLOT_INDEX or SLOT_DATA is ignored and sets CMD_DROPPED.
+
+From release 1.3, CMD_BUSY is also 1 while the core end cannot take a
+command. It rises on the second ring_clk edge after core_rst_n falls and falls
+on the second ring_clk edge after the core's synchronized release, which comes
+on the second core_clk edge after core_rst_n rises. It therefore reads 0 again
+within 3 ring_clk cycles (60 ns) of the release. A write to CMD, STATUS,
+SLOT_INDEX or SLOT_DATA in that time, of any value, is acknowledged and
+ignored and sets CMD_DROPPED, so SLOT_INDEX and SLOT_DATA keep their values and
+no command starts. Writes to CTRL, THRESHOLD, PKT_COUNT, LINE_WORDS and
+RING_STATUS still take effect. Release 1.2 reads CMD_BUSY 0 during a core
+reset. It acknowledges such a write, takes it into SLOT_INDEX or SLOT_DATA and
+loses a command written then without setting CMD_DROPPED.
 
 - Slot write: SLOT_DATA0 to 31 are written to slot SLOT_INDEX of the shadow
   bank, unless a commit is pending, in which case the write is refused and
@@ -366,8 +395,71 @@ write to CMD, STATUS, SLOT_INDEX or SLOT_DATA is ignored and sets CMD_DROPPED.
   u_stage0) and PKT_VALID that packets are sent.
 - Status clear: the STATUS bits written as 1 are cleared.
 
+CMD_BUSY is read directly, while STATE bits [3:0] are copies of core state.
+A read can therefore return CMD_BUSY 0 before COMMIT_PENDING, ACTIVE_BANK or
+PKT_VALID show the command. They show its effect within 16 ring_clk cycles
+after the read that returned CMD_BUSY 0.
+
 VIDEO_ACTIVE is 1 while a line pair has been released in the last 65,536
 core_clk cycles.
+
+Changing LINE_WORDS
+~~~~~~~~~~~~~~~~~~~
+
+The configuration crosses to core_clk as one word in every handshake round,
+and deskew takes LINE_WORDS when it releases a line pair. Between the writes
+of LINE_WORDS_LO and LINE_WORDS_HI the core therefore sees a half-written
+value, whichever byte you write first. A line pair released in that time is
+read for the half-written value, the new low byte with the old bits [9:8] or
+the reverse. If that is more words than the line has, the line pair ends at
+the next line start and sets LINE_ERROR, as a short line does.
+
+To change LINE_WORDS with the video running:
+
+#. Write 0 to CTRL.
+#. Write LINE_WORDS_LO and LINE_WORDS_HI, in either order.
+#. Write 1 to CTRL.
+
+No line pair is released while LINK_EN is 0, and the round that brings LINK_EN
+back to the core carries both new bytes with it, so every line pair after the
+enable is read for the new value. Clearing LINK_EN ends the stream, and the
+enable starts a new one with a frame start (see ``plan.rst``, Resets).
+
+At LINE_WORDS 0 each released line pair is sent as its marker alone, with no
+groups, and LINE_ERROR is not set.
+
+THRESHOLD below 18
+~~~~~~~~~~~~~~~~~~
+
+THRESHOLD values from 18 to 31 keep the lane FIFO from running empty (see
+``plan.rst``, THRESHOLD). Lower values are accepted and act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - THRESHOLD
+     - Effect
+   * - 0
+     - No character time starts. Once the lane FIFO is empty the lanes send
+       idle words and UNDERFLOW is set.
+   * - 1
+     - A character time starts only at a level of 0. Groups of four can go
+       on, slowly, but the first single character (parity, marker, packet or
+       gap) leaves one character that the egress cannot read as a pair. The
+       stream stops there, at the latest after the group positions of one
+       block, and stays stopped while THRESHOLD is 1. The lanes send idle
+       words and UNDERFLOW is set.
+   * - 2 to 17
+     - The stream goes on, but the level no longer covers the characters in
+       flight, so the lane FIFO can run empty. The lanes then send idle words
+       inside the stream and UNDERFLOW is set. The link can then carry fewer
+       characters than the video needs, and the reassembly buffers can
+       overflow.
+
+Idle words take no character time, so no character is lost. When you raise
+THRESHOLD to 18 or more, the stream goes on where it stopped, without a flush.
+If THRESHOLD is 0 or 1 when you set LINK_EN, no character reaches the lanes
+and UNDERFLOW stays 0, because the egress sets it only after its first read.
 
 Shared resources
 ----------------
@@ -399,6 +491,13 @@ Shared resources
    * - commit and frame start
      - a commit in the core cycle of a frame start
      - the swap waits for the next frame start
+   * - ring command channel and core reset
+     - core_rst_n asserted while a command crosses to core_clk, or a command
+       written while the core end is in reset
+     - a command that the core has not taken when the reset starts is lost
+       without a flag. A command written later, until CMD_BUSY falls after the
+       release, is refused and sets CMD_DROPPED (release 1.3). Release 1.2
+       loses it without a flag
    * - ring command channel and ring reset
      - ring_rst_n asserted while a command crosses to core_clk
      - either outcome: the command is carried out once or not at all, as
@@ -414,4 +513,6 @@ frl_rst_n 11 ns, ring_rst_n 60 ns. What each one clears and flushes is listed
 in ``plan.rst``. A reset may be asserted at any time, alone or with others.
 The first access after the release is accepted: a valid SDI word in the first
 sdi_clk cycle after the synchronized release is taken, and a ring frame that
-starts after ring_rx_valid has been low is served.
+starts after ring_rx_valid has been low is served. After core_rst_n a command
+is taken once CMD_BUSY reads 0, within 3 ring_clk cycles of the release
+(release 1.3).

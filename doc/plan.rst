@@ -343,7 +343,8 @@ pairs, both in Gray code.
 
 Egress starts reading once two characters are available after a flush. If
 fewer than two are available after that, it sends idle words (36 bits of 0)
-and sets UNDERFLOW. Before the first read it sends idle words without a flag.
+and sets UNDERFLOW in each cycle that it sends one. Before the first read it
+sends idle words without a flag.
 
 Throughput
 ~~~~~~~~~~
@@ -424,8 +425,8 @@ byte leaves on ring_tx five ring_clk cycles after it arrived. A well-formed
 frame addressed to this node with a read or write command accesses the
 register file and leaves with the acknowledge bit set, a read with its data
 byte replaced by the register's value. Every other frame passes unchanged. A
-frame addressed to this node but malformed sets MALFORMED. The formats are in
-``interface.rst``.
+frame addressed to this node that is not taken, an acknowledged one included,
+sets MALFORMED. The formats are in ``interface.rst``.
 
 Configuration reaches core_clk over a handshake loop that sends the whole
 configuration again each round, so that the core's copy follows the register

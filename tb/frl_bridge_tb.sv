@@ -365,9 +365,17 @@ module frl_bridge_tb;
     if (done) source_done = 1'b1;
   endfunction
 
+  // Wake the wait tasks on these events
+  // A wait on an expression costs Verilator a check at every call site in
+  // every delta cycle, which took most of the run time.
+  event source_stepped;
+  event sink_stepped;
+  event ring_stepped;
+
   always @(negedge sdi_clk) begin
     if (source_running) source_step();
     source_cycle++;
+    -> source_stepped;
   end
 
   // FRL sink
@@ -407,6 +415,7 @@ module frl_bridge_tb;
   bit packets_loose;
   bit underflow_allowed;
   int idle_words;
+  int stream_words;
   int mismatches;
   bit quiet_lines;
 
@@ -540,6 +549,15 @@ module frl_bridge_tb;
     current_done = 1'b0;
     current_quads = 0;
     current_words = config_line_words();
+
+    // At LINE_WORDS 0 the marker is the whole line pair
+    if (current_words == 0) begin
+      current_done = 1'b1;
+      lines_done++;
+      if (current.kind == MUST) must_done++;
+      if (!quiet_lines)
+        progress($sformatf("sink: line pair seq %0d (line %0d) delivered as a marker alone", current.seq, current.line));
+    end
   endfunction
 
   // Find which source words the luma of a wrong quad came from
@@ -716,6 +734,7 @@ module frl_bridge_tb;
       fail("stream not restarted within 5 us of a flush");
       flush_pending = 1'b0;
     end
+    stream_words++;
     for (int c = 0; c < 2; c++) begin
       for (int l = 0; l < 4; l++) ch[l] = frl_data[l][18 * c +: 18];
       on_character(ch);
@@ -724,6 +743,7 @@ module frl_bridge_tb;
 
   always @(negedge frl_clk) begin
     if (sink_on) sink_cycle();
+    -> sink_stepped;
   end
 
   // Ring driver and node model
@@ -742,6 +762,9 @@ module frl_bridge_tb;
   int ring_done_id;
   int next_frame_id;
   bit frame_taken [256];
+  int frame_judged [256];
+  int last_frame_id;
+  int command_done_t;
   logic [7:0] frame_read_data [256];
   bit frame_captured [256];
   int bytes_checked;
@@ -810,6 +833,7 @@ module frl_bridge_tb;
     ring_rx_valid <= sent_valid[m];
     ring_rx_data <= sent_data[m];
     ring_t++;
+    -> ring_stepped;
   end
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -831,17 +855,16 @@ module frl_bridge_tb;
     taken = (frame_len == 4) && (frame_bytes[0] == NODE_ID) && !command[7] &&
             (command[1:0] == 2'b01 || command[1:0] == 2'b10);
     id = sent_id[frame_slots[0]];
-    if (id >= 0) frame_taken[id % 256] = taken;
+    if (id >= 0) begin
+      frame_taken[id % 256] = taken;
+      frame_judged[id % 256] = ring_t;
+    end
     if (taken) begin
       sent_kind[frame_slots[1]] = BYTE_ACK;
       if (command[1:0] == 2'b10) sent_kind[frame_slots[3]] = BYTE_CAPTURE;
       else register_write(frame_bytes[2], frame_bytes[3]);
     end else if (frame_bytes[0] == NODE_ID) begin
-      if (frame_len >= 2 && command[7]) begin
-        if (malformed_state == 0) malformed_state = 2;
-      end else begin
-        malformed_state = 1;
-      end
+      malformed_state = 1;
     end
   endfunction
 
@@ -939,13 +962,14 @@ module frl_bridge_tb;
   endtask
 
   task automatic ring_wait(input int id);
-    wait (ring_done_id >= id);
+    while (ring_done_id < id) @(ring_stepped);
   endtask
 
   task automatic ring_frame(input logic [7:0] frame [$], output bit taken, output logic [7:0] read_data);
     int id;
     ring_push(frame, 1, id);
     ring_wait(id);
+    last_frame_id = id;
     taken = frame_taken[id % 256];
     read_data = frame_read_data[id % 256];
   endtask
@@ -977,6 +1001,7 @@ module frl_bridge_tb;
       ring_read(REG_STATE, state);
       if (!state[4]) begin
         last_command_t = -100;
+        command_done_t = frame_judged[last_frame_id % 256];
         return;
       end
     end
@@ -1014,7 +1039,7 @@ module frl_bridge_tb;
   task automatic check_ring_status();
     logic [7:0] value;
     ring_read(REG_RING_STATUS, value);
-    if (malformed_state != 2 && value[0] != malformed_state[0])
+    if (value[0] != malformed_state[0])
       fail($sformatf("MALFORMED reads %b, expected %0d", value[0], malformed_state));
     if (dropped_state == 0 && value[1]) fail("CMD_DROPPED set although no command met a busy channel");
   endtask
@@ -1140,23 +1165,23 @@ module frl_bridge_tb;
   task automatic wait_lines(input int count);
     int target;
     target = lines_done + count;
-    wait (lines_done >= target);
+    while (lines_done < target) @(sink_stepped);
   endtask
 
   task automatic wait_must(input int count);
     int target;
     target = must_done + count;
-    wait (must_done >= target);
+    while (must_done < target) @(sink_stepped);
   endtask
 
   task automatic wait_frames(input int count);
     int target;
     target = frames_seen + count;
-    wait (frames_seen >= target);
+    while (frames_seen < target) @(sink_stepped);
   endtask
 
   task automatic wait_source_line(input int seq);
-    wait (source_pushed >= seq);
+    while (source_pushed < seq) @(source_stepped);
   endtask
 
   task automatic configure(input int line_words, input int threshold, input int pkt_count);
@@ -1171,6 +1196,17 @@ module frl_bridge_tb;
   task automatic enable_link();
     ring_write(REG_CTRL, 8'h01);
     wait_ring_cycles(20);
+  endtask
+
+  // Change LINE_WORDS with the link disabled around the two byte writes
+  task automatic change_line_words(input int line_words);
+    outage_begin();
+    ring_write(REG_CTRL, 8'h00);
+    ring_write(REG_LINE_WORDS_LO, 8'(line_words));
+    ring_write(REG_LINE_WORDS_HI, 8'(line_words >> 8));
+    enable_link();
+    outage_end();
+    progress($sformatf("LINE_WORDS %0d", line_words));
   endtask
 
   // Start the source at line seq 0, which only sets the line reference
@@ -1341,6 +1377,7 @@ module frl_bridge_tb;
 
   task automatic run_line_errors();
     int delay [4];
+    int markers;
     watchdog_ns = 300000.0;
     for (int l = 0; l < 4; l++) delay[l] = random_range(0, 6);
     configure(48, 20, 0);
@@ -1359,7 +1396,7 @@ module frl_bridge_tb;
     seq_class[11] = MAY;
     seq_class[15] = MAY;
     seq_class[16] = MAY;
-    start_source(48, 80, 3, 8, 26, delay);
+    start_source(48, 80, 3, 8, 46, delay);
 
     wait_source_line(4);
     expect_status(8'h00, 8'hff, "before the first line error");
@@ -1375,6 +1412,20 @@ module frl_bridge_tb;
     wait_source_line(22);
     expect_status(LINE_ERROR, 8'h0f, "after a short line on link 0");
     clear_status(LINE_ERROR);
+
+    // LINE_WORDS 0 sends each line pair as its marker alone, without LINE_ERROR
+    wait_source_line(24);
+    change_line_words(0);
+    clear_status(8'hff);
+    markers = lines_done;
+    wait_must(3);
+    progress($sformatf("%0d line pairs sent as markers alone", lines_done - markers));
+    expect_status(8'h00, 8'hff, "at LINE_WORDS 0");
+
+    // Change from 0 to 40 and check the length of every line pair after it
+    change_line_words(40);
+    wait_must(3);
+    expect_status(8'h00, 8'hff, "at LINE_WORDS 40");
     finish_traffic();
     expect_status(8'h00, 8'hff, "at the end");
     if (frames_seen < 3) fail($sformatf("only %0d frame starts across two frame wraps", frames_seen));
@@ -1382,11 +1433,13 @@ module frl_bridge_tb;
 
   task automatic run_thresholds();
     int delay [4];
+    int words;
+    int idle;
     watchdog_ns = 200000.0;
     for (int l = 0; l < 4; l++) delay[l] = random_range(0, 20);
     configure(240, 18, 0);
     enable_link();
-    start_source(240, 275, 0, 2160, 18, delay);
+    start_source(240, 275, 0, 2160, 32, delay);
     wait_source_line(6);
     expect_status(8'h00, 8'hff, "at THRESHOLD 18");
     ring_write(REG_THRESHOLD, 8'd31);
@@ -1408,13 +1461,57 @@ module frl_bridge_tb;
     progress($sformatf("%0d idle words while THRESHOLD was 0", idle_words));
     if (idle_words == 0) fail("no idle words while THRESHOLD was 0");
     clear_status(UNDERFLOW);
+
+    // THRESHOLD 1 stops the stream at the first single character, which the egress cannot pair
+    // Groups still start at a level of 0, so the stream can go on for up to one block of 62 groups.
+    wait_lines(1);
+    tolerate_pending();
+    allow_losses_until($realtime + 5.0 * source_line_total * sdi_period);
+    underflow_allowed = 1'b1;
+    ring_write(REG_THRESHOLD, 8'd1);
+    wait_ring_cycles(150);
+    words = stream_words;
+    idle = idle_words;
+    expect_status(UNDERFLOW, LANE_OVERFLOW, "at THRESHOLD 1");
+    progress($sformatf("%0d stream words and %0d idle words in 0.5 us at THRESHOLD 1", stream_words - words,
+                       idle_words - idle));
+    if (stream_words != words) fail("the stream went on at THRESHOLD 1");
+    if (idle_words == idle) fail("no idle words at THRESHOLD 1");
+    ring_write(REG_THRESHOLD, 8'd24);
+    wait_ring_cycles(40);
+    underflow_allowed = 1'b0;
+    if (stream_words == words) fail("the stream did not resume after THRESHOLD 1");
+    wait_must(2);
+    clear_status(8'hff);
+
+    // THRESHOLD 2 keeps the stream going with idle words inside it
+    wait_lines(1);
+    tolerate_pending();
+    allow_losses_until($realtime + 4.0 * source_line_total * sdi_period);
+    underflow_allowed = 1'b1;
+    ring_write(REG_THRESHOLD, 8'd2);
+    wait_ring_cycles(40);
+    words = stream_words;
+    idle = idle_words;
+    expect_status(UNDERFLOW, LANE_OVERFLOW, "at THRESHOLD 2");
+    progress($sformatf("%0d stream words and %0d idle words in 0.5 us at THRESHOLD 2", stream_words - words,
+                       idle_words - idle));
+    if (stream_words == words) fail("the stream stopped at THRESHOLD 2");
+    if (idle_words == idle) fail("no idle words at THRESHOLD 2");
+    ring_write(REG_THRESHOLD, 8'd24);
+    wait_ring_cycles(40);
+    underflow_allowed = 1'b0;
+    wait_must(2);
+    clear_status(8'hff);
     finish_traffic();
-    expect_status(8'h00, 8'hff, "after THRESHOLD 0 and 24");
+    expect_status(8'h00, 8'hff, "after THRESHOLD 0, 1, 2 and 24");
   endtask
 
   task automatic run_registers();
     logic [7:0] value;
     logic [7:0] state;
+    logic [7:0] status;
+    logic [7:0] copy;
     logic [7:0] listed [$];
     logic [7:0] unlisted [$];
     logic [7:0] node_ids [$];
@@ -1475,11 +1572,17 @@ module frl_bridge_tb;
     check_register(REG_THRESHOLD);
     ring_read(REG_RING_STATUS, value);
     if (value[0]) fail("MALFORMED set by frames for other nodes");
+
+    // This node's frames with the acknowledge bit set pass unchanged and set MALFORMED
     ring_frame('{NODE_ID, 8'h81, REG_THRESHOLD, 8'h1e}, taken, value);
-    ring_frame('{NODE_ID, 8'h82, REG_ID, 8'h5a}, taken, value);
     check_register(REG_THRESHOLD);
     ring_read(REG_RING_STATUS, value);
-    progress($sformatf("frames with the acknowledge bit passed, MALFORMED reads %b", value[0]));
+    if (!value[0]) fail("MALFORMED not set by an acknowledged write frame for this node");
+    ring_write(REG_RING_STATUS, 8'h01);
+    ring_frame('{NODE_ID, 8'h82, REG_ID, 8'h5a}, taken, value);
+    ring_read(REG_RING_STATUS, value);
+    if (!value[0]) fail("MALFORMED not set by an acknowledged read frame for this node");
+    progress("acknowledged frames for this node passed unchanged and set MALFORMED");
     ring_write(REG_RING_STATUS, 8'h03);
 
     // Malformed frames for this node
@@ -1552,6 +1655,19 @@ module frl_bridge_tb;
     if (value[1]) fail("CMD_DROPPED set by a THRESHOLD write");
     last_command_t = -100;
 
+    // Check that STATE shows a commit 16 ring_clk cycles after CMD_BUSY reads 0
+    read_state(state);
+    ring_write(REG_CMD, 8'h02);
+    wait_command_taken();
+    while (ring_t < command_done_t + 11) @(negedge ring_clk);
+    ring_read(REG_STATE, value);
+    progress($sformatf("STATE %h before a commit, %h %0d ring_clk cycles after CMD_BUSY read 0", state, value,
+                       frame_judged[last_frame_id % 256] - command_done_t));
+    if (frame_judged[last_frame_id % 256] - command_done_t != 16) fail("STATE was not read 16 cycles after CMD_BUSY");
+    if (value !== (PKT_VALID | (state[1] ? 8'h00 : ACTIVE_BANK)))
+      fail($sformatf("STATE %h 16 ring_clk cycles after a commit without video, expected %h", value,
+                     PKT_VALID | (state[1] ? 8'h00 : ACTIVE_BANK)));
+
     // A command held by a core reset
     core_rst_n = 1'b0;
     video_reset_time = $realtime;
@@ -1604,6 +1720,44 @@ module frl_bridge_tb;
     expect_status(8'h00, 8'hff, "after clearing LINE_ERROR");
     finish_traffic();
     check_register(REG_CMD);
+
+    // Starve the lanes without video to set UNDERFLOW
+    underflow_allowed = 1'b1;
+    ring_write(REG_THRESHOLD, 8'd0);
+    expect_status(UNDERFLOW, 8'h00, "with THRESHOLD 0 and no video");
+    ring_read(REG_STATUS, value);
+    read_state(state);
+
+    // Hold a core reset for 40 ring_clk cycles: the ring side keeps its last copies
+    tolerate_pending();
+    pkt_valid = 1'b0;
+    active_bank = 0;
+    commit_pending = 1'b0;
+    sink_flush(1'b1, 1'b0);
+    #0.013;
+    core_rst_n = 1'b0;
+    video_reset_time = $realtime;
+    wait_ring_cycles(40);
+    ring_read(REG_STATUS, status);
+    ring_read(REG_STATE, copy);
+    progress($sformatf("STATUS %h and STATE %h in a core reset, %h and %h before it", status, copy, value, state));
+    if (status !== value) fail($sformatf("STATUS reads %h in a core reset, expected its last copy %h", status, value));
+    if (copy[3:0] !== state[3:0])
+      fail($sformatf("STATE reads %h in a core reset, expected its last copy %h", copy, state));
+
+    // Check the reset values 16 ring_clk cycles after the release
+    // A read frame takes its value five cycles after it is pushed.
+    core_rst_n = 1'b1;
+    video_reset_time = $realtime;
+    wait_ring_cycles(11);
+    ring_read(REG_STATUS, status);
+    ring_read(REG_STATE, copy);
+    progress($sformatf("STATUS %h and STATE %h after the core reset", status, copy));
+    if (status !== 8'h00) fail($sformatf("STATUS reads %h after a core reset", status));
+    if (copy !== 8'h00) fail($sformatf("STATE reads %h after a core reset", copy));
+    ring_write(REG_THRESHOLD, 8'd20);
+    wait_ring_cycles(40);
+    underflow_allowed = 1'b0;
     progress($sformatf("ring bytes checked for the five-cycle pass-through: %0d", bytes_checked));
   endtask
 
@@ -1818,10 +1972,12 @@ module frl_bridge_tb;
     // ring_rst_n held across a bank swap, STATE read in the first frame after the release.
     // The swap is older than 16 ring_clk cycles by then, so the copy must show it.
     // PKT_COUNT goes to its reset value first, because the core keeps its own copy through the reset.
+    // A slot write refused during the pending commit sets WRITE_REFUSED, which the ring reset keeps.
     wait_frames(1);
     ring_write(REG_PKT_COUNT, 8'd0);
     read_state(state);
     command(8'h02);
+    command(8'h01);
     outage_begin();
     @(posedge ring_clk);
     #(ring_period / 4.0);
@@ -1836,6 +1992,9 @@ module frl_bridge_tb;
     if (value !== (VIDEO_ACTIVE | PKT_VALID | (state[1] ? 8'h00 : ACTIVE_BANK)))
       fail($sformatf("STATE %h after a bank swap during ring_rst_n, expected %h", value,
                      VIDEO_ACTIVE | PKT_VALID | (state[1] ? 8'h00 : ACTIVE_BANK)));
+    ring_read(REG_STATUS, value);
+    progress($sformatf("STATUS %h in the second frame after ring_rst_n", value));
+    if (!(value & WRITE_REFUSED)) fail($sformatf("STATUS %h after ring_rst_n, WRITE_REFUSED was cleared", value));
 
     // ring_rst_n alone, frames starting in each cycle around the release
     for (int offset = 0; offset <= 5; offset++) begin
@@ -2045,6 +2204,7 @@ module frl_bridge_tb;
     packets_loose = 1'b0;
     underflow_allowed = 1'b0;
     idle_words = 0;
+    stream_words = 0;
     current_active = 1'b0;
     current.kind = MAY;
     prev_line = -1;
