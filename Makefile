@@ -23,6 +23,17 @@ endef
 
 FORCE:
 
+# Release 1.3 status fix: its build folders and sources
+FIX_DIR       := $(BUILD)/eco/status_fix
+FIX_SRC       := $(FIX_DIR)/src
+FIX_SYNTH_DIR := $(FIX_DIR)/synth
+FIX_LAYOUT    := $(FIX_DIR)/layout
+FIX_HANDOFF   := $(FIX_DIR)/handoff
+FIX_CHECK_DIR := $(FIX_DIR)/checks
+FIX_PATCHES   := eco/status_fix/rtl.patch eco/status_fix/tb.patch
+FIX_RTL_FILES  = $(addprefix $(FIX_SRC)/,$(RTL_FILES))
+FIX_CONFIG    := signoff/$(TOP)_status_fix.toml
+
 include tools/synth.mk
 include tools/layout.mk
 include tb/bench.mk
@@ -34,11 +45,16 @@ include tools/checks.mk
 # worth little if the RTL is wrong.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-ci: ci-function synth equivalence ci-place equivalence-placed ci-early check-floorplan
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-function ci-fix-function synth equivalence ci-place equivalence-placed ci-early check-floorplan
+	@echo "ci: 8 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
+
+# The status fix's patched RTL and bench get the same checks, so that a patch
+# that no longer applies, a weakened case or a surviving mutant fails here.
+ci-fix-function: $(FIX_SRC)/applied
+	signoff run $(FIX_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-fix-function -j $(THREADS)
 
 # Prove the last netlist of the placement flow, with its scan flops, too
 equivalence-placed: ci-place
@@ -58,11 +74,30 @@ OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-source
               latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window \
               handoff-check gate-proof
 
-signoff: gds handoff release-base
+signoff: gds handoff release-base status-fix
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: failures above"; fi; \
+	$(MAKE) status-fix-signoff-run || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, release 1.2 and the status fix"; \
+	else echo "signoff: failures above"; fi; \
+	exit $$status
+
+# Sign-off of the status fix alone
+# The fix's own checks judge its views after the command, whose slacks the
+# hand-off check compares with.
+FIX_OWN_CHECKS := status-fix-checks status-fix-abstract-check status-fix-handoff-check
+
+.PHONY: status-fix status-fix-signoff status-fix-signoff-run
+status-fix: status-fix-synth metal-eco-status-fix status-fix-handoff
+
+status-fix-signoff: status-fix status-fix-signoff-run
+
+status-fix-signoff-run:
+	@status=0; \
+	signoff run $(FIX_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(FIX_OWN_CHECKS) || status=1; \
+	if [ $$status = 0 ]; then echo "status fix: command and own checks passed"; else echo "status fix: failures above"; fi; \
 	exit $$status
 
 # Released databases
@@ -75,12 +110,15 @@ RELEASE_COMMIT_1.0 := 92068af1ecafbb4cc9ec867682d81f3f63dd1082
 RELEASE_SHA256_1.0 := 5098404d9084735a2e73cdd97efd4acbfcd6c936fe8e5e5a20473e5056f864cf
 RELEASE_COMMIT_1.1 := 8c58e2531edea34eecbfad5f8a56a8009527fccb
 RELEASE_SHA256_1.1 := 487df62e405579648949479200c5f08ccb3241ec98cf95f5fa4abaaa60b6b476
+RELEASE_COMMIT_1.2 := a7ced5ddc8adf7d1232a9356c324b26bac774929
+RELEASE_SHA256_1.2 := 0d64b3e01fcac33a09cdbd969337c3c4706eb6c7b0b848b1fdee2894033a733d
 RELEASE_BASE       := 1.1
 
-.PHONY: release-base release-1.0 release-1.1
+.PHONY: release-base release-1.0 release-1.1 release-1.2
 release-base: release-$(RELEASE_BASE)
 release-1.0: $(BUILD)/release-1.0/6_final.def
 release-1.1: $(BUILD)/release-1.1/6_final.def
+release-1.2: $(BUILD)/release-1.2/6_final.def
 
 $(BUILD)/release-%/6_final.def:
 	@test -n "$(RELEASE_COMMIT_$*)" || { echo "release $*: no such release"; exit 1; }
@@ -96,6 +134,41 @@ $(BUILD)/release-%/6_final.def:
 	    || { echo "release $*: final DEF differs from the released one"; exit 1; }
 	@cp $(BUILD)/release-$*/source/build/layout/6_final.def $@
 	@echo "release $*: $@ matches the released hash"
+
+# Release 1.3 status fix
+# The fix's RTL and bench changes are patches in eco/status_fix, applied to
+# copies of rtl/ and tb/ under the build folder, so release 1.2's sources
+# and layout stay as they are. A patch that no longer applies exactly stops
+# the build, and the committed design list must name the patched copies of
+# the files that design.json names.
+
+.PHONY: status-fix-sources status-fix-synth
+
+status-fix-sources: $(FIX_SRC)/applied
+
+$(FIX_SRC)/inputs.stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(FIX_PATCHES) \
+                         design.json eco/status_fix/design.json FORCE
+	$(stamp)
+
+$(FIX_SRC)/applied: $(FIX_SRC)/inputs.stamp
+	@rm -rf $(FIX_SRC)/rtl $(FIX_SRC)/tb
+	@cp -r rtl tb $(FIX_SRC)/
+	@for patch in $(FIX_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FIX_SRC) < $$patch \
+	        || { echo "status fix: $$patch does not apply to rtl/ and tb/"; exit 1; }; \
+	    echo "status fix: applied $$patch"; \
+	done
+	@python3 -c 'import json, sys; \
+	    main = json.load(open("design.json")); fix = json.load(open("eco/status_fix/design.json")); \
+	    move = lambda path: "$(FIX_SRC)/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
+	    main["files"] = [move(path) for path in main["files"]]; \
+	    main["bench"]["files"] = [move(path) for path in main["bench"]["files"]]; \
+	    sys.exit(0 if main == fix else "status fix: eco/status_fix/design.json does not match design.json")'
+	@touch $@
+
+# Synthesis of the patched RTL, the netlist that equivalence compares with
+status-fix-synth: $(FIX_SRC)/applied
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(FIX_SYNTH_DIR) RTL_FILES="$(FIX_RTL_FILES)"
 
 # Pin orders
 # The lists in pins/ are generated, and the floorplan check holds them to
