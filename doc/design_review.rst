@@ -5,10 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each fault below was shown with a failing
 case. A second set of cases (rows 16 to 19) was found later by reading the
 plan, and the plan of release 1.2's core_clk tree was reviewed the same way
-(rows 20 to 24). The fix is in ``plan.rst`` and ``interface.rst``. The
-column "Covered by" names the testbench run (``+test=NAME``) or flow step
-for the row, and the last column gives its result on release run r26 of
-release 1.2 (``runs/r26-release.rst``).
+(rows 20 to 24). Rows 25 and 26 are the two defects of release 1.2's RTL
+that release 1.3 fixes with spare cells, and rows 27 to 31 come from the
+review of that fix's plan. The fix is in ``plan.rst`` and
+``interface.rst``. The column "Covered by" names the testbench run
+(``+test=NAME``) or flow step for the row, and the last column gives its
+result on release run r30 of release 1.3 (``runs/r30-release.rst``), which
+signs off release 1.2's layout and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +240,76 @@ release 1.2 (``runs/r26-release.rst``).
        slack and the shift clock window.
      - sign-off slack in shift mode, ``make shift-clock-window``
      - +8.1 ps of hold at FF; window 52 ps.
+   * - 25
+     - A CMD write while core_rst_n is low, or within two ring_clk cycles
+       of its release, is acknowledged with CMD_BUSY 0 and no CMD_DROPPED
+       and never carried out: the command crossing blocks its start during
+       the flush but does not report busy (release 1.2).
+     - serious
+     - CMD_BUSY also covers the crossing's flush, so the ring node refuses
+       and flags the write (release 1.3, spare cells of group g22).
+     - ``registers`` with the fix's test patch
+     - Failed on release 1.2's RTL, passes on the fix's RTL and routed
+       netlist (``runs/r27-status-fix-cases.rst``, r29).
+   * - 26
+     - At THRESHOLD 0 with video running, a clear of UNDERFLOW leaves it at
+       0 while the lanes still send idle words: the core took only the
+       edges of the egress's level (release 1.2).
+     - serious
+     - UNDERFLOW is set from the synchronized level (release 1.3, the
+       XNOR of the edge detector with one input tied high).
+     - ``thresholds`` with the fix's test patch
+     - Failed on release 1.2's RTL, passes on the fix's RTL and routed
+       netlist (r27, r29).
+   * - 27
+     - A route of the whole database for a metal-only fix lets the detailed
+       router move neighbours and the clock trunks, so frozen layers, clock
+       trees and a rerouted-net bound would fail or mean nothing.
+     - serious
+     - The changed nets are routed alone from the patched DEF with every
+       other net held as special wiring, and their wiring is spliced into
+       the patched DEF. The rerouted-net goal is the count that the route
+       logs.
+     - sign-off frozen with ``layers``, goals, ``make status-fix-checks``
+       (clock trees)
+     - 7 nets rerouted, of 7 logged; layers V3 to M9 unchanged; clock-tree
+       figures as release 1.2's (``runs/r28-status-fix-route.rst``).
+   * - 28
+     - No order of the two byte writes makes a change of LINE_WORDS safe:
+       the configuration crosses as one word in every round, and deskew
+       takes LINE_WORDS at each line pair start.
+     - minor
+     - ``interface.rst`` (Changing LINE_WORDS) gives a procedure that works,
+       LINK_EN cleared around the two writes, confirmed from the RTL.
+     - ``line_errors`` (changes to 0 and to 40 by the procedure)
+     - Passed, release 1.2 and the fix.
+   * - 29
+     - tb/runs.txt holds the twelve runs that the design check allows, and
+       changes to tb/ for the silent cases would stale a test patch made
+       first.
+     - minor
+     - The silent-case checks landed in tb/ first (commit 628bc63), inside
+       existing runs, and the test patch is made against that tb/ with its
+       cases inside existing runs.
+     - bench of both configurations, CI
+     - Both configurations pass with twelve runs.
+   * - 30
+     - Leaving logic out of the frozen table frees every cone, because
+       equivalence proves the netlist equal to whatever the patch says and
+       the bench only samples.
+     - serious
+     - logic is kept, with except naming the 541 registers that the check
+       prints without it (the ring node's guarded registers, the command
+       crossing's request and hold, status[5]).
+     - sign-off frozen
+     - Passed, 541 changes allowed and no other.
+   * - 31
+     - CI would not run coverage and mutants on the RTL that ships.
+     - minor
+     - CI runs the fix's configuration with the same function checks as
+       the main one (``make ci-fix-function``).
+     - CI
+     - Passed (``runs/r30-release.rst``).
 
 Mutant survivors
 ----------------

@@ -1112,6 +1112,24 @@ then work around them, and repair may not touch the spare gates.
 ``make check-spares`` holds the final layout to it. With the spares the
 starting utilization is 52.24% (51.95% without), inside 52 +- 0.5%.
 
+Release 1.3 uses two spares of group g22, beside the ring node's command
+logic, and the group's upper high tie. spare_g22_nand2_0 and spare_g22_inv_2
+give the command crossing's idle term ~req & ~flush, and the tie holds the B
+input of the XNOR that fed the UNDERFLOW bit the edges of the underflow
+level, so that it passes the level itself. ``eco/status_fix/edits.tcl``
+makes the change and ``eco/status_fix/spares_used.txt`` lists the spare pins
+that it connects. The seven changed nets are routed on M2 and M3 with every
+other net held, so only the M1, V1, M2, V2 and M3 masks differ from release
+1.2.
+
+.. figure:: eco_status_fix.png
+
+   The status fix (release 1.3, run r29). Left: the block, with the fix's
+   region framed. Right: that region, 20 by 13 um, with the spares used in
+   magenta, the cells on a changed net in blue, the seven changed nets in
+   colour and every other cell in grey (spares left tied in pink). Drawn by
+   ``flow/frl_bridge/eco_picture.py`` (``make status-fix-picture``).
+
 Budgets
 -------
 

@@ -160,8 +160,8 @@ file.
      - trial metal-only fix on a scratch copy: frozen base layers, equiv,
        rtl, routing passed
      - not timed
-     - 
-     - 
+     -
+     -
      - 0
      - 0 (router)
      - 42,899
@@ -319,8 +319,41 @@ file.
      - 43,126
      - 6,899.6
      - ``r26-release.rst``
+   * - r27
+     - 48e27b9
+     - bench, release 1.2's RTL against the fix's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r27-status-fix-cases.rst``
+   * - r28
+     - 48e27b9
+     - metal-only fix, routed and spliced
+     - 167.1 (sign-off)
+     - 0
+     - 7.2 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.6
+     - ``r28-status-fix-route.rst``
+   * - r29
+     - 48e27b9
+     - sign-off of the fix, ``--record``
+     - 167.1 (sign-off)
+     - 0
+     - 7.2 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.6
+     - ``r29-status-fix-signoff.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------

@@ -13,3 +13,17 @@ frl_bridge,setup_slack_ns,0.167133
 frl_bridge,synth_cells,36303
 frl_bridge,timed_endpoints,43437
 frl_bridge,wire_length_um,309392
+frl_bridge_status_fix,bench_raster_mpix_s,2385.2
+frl_bridge_status_fix,cell_area_um2,6899.56
+frl_bridge_status_fix,core_area_um2,28740.1
+frl_bridge_status_fix,die_area_um2,30317.1
+frl_bridge_status_fix,excepted_endpoints,34663
+frl_bridge_status_fix,exceptions,43
+frl_bridge_status_fix,hold_slack_ns,0.007227
+frl_bridge_status_fix,max_delays_ns,41.2752
+frl_bridge_status_fix,period_ns,0.941176
+frl_bridge_status_fix,power_mw,49.5874
+frl_bridge_status_fix,setup_slack_ns,0.167133
+frl_bridge_status_fix,synth_cells,36595
+frl_bridge_status_fix,timed_endpoints,43437
+frl_bridge_status_fix,wire_length_um,309450
