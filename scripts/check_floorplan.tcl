@@ -404,6 +404,8 @@ if {[catch {exec tclsh [file join $root scripts pin_order.tcl] check} output]} {
 }
 
 # Check the signal layers of the flow
+# A range whose top layer is a loop variable, as in the route of a
+# metal-only fix, is checked for every value of the loop.
 set settings 0
 foreach script [glob [file join $root flow frl_bridge *.tcl]] {
   set file [open $script]
@@ -411,15 +413,25 @@ foreach script [glob [file join $root flow frl_bridge *.tcl]] {
   close $file
   foreach {line range} [regexp -all -inline -line {^\s*set_routing_layers.*-signal\s+(\S+)} $text] {
     incr settings
-    if {![regexp {^M[1-7]-M7$} $range]} {
-      fail "[file tail $script] routes signals on $range, expected up to M7"
+    set ranges [list $range]
+    if {[regexp {^(M[1-9])-\$(\w+)$} $range -> bottom variable]} {
+      if {![regexp -line "^\\s*foreach\\s+$variable\\s+\\{(\[^\}\]*)\\}" $text -> tops]} {
+        fail "[file tail $script] routes signals on $range, and no loop gives $variable"
+        continue
+      }
+      set ranges [lmap top $tops {string cat $bottom - $top}]
+    }
+    foreach one $ranges {
+      if {![regexp {^M[1-7]-M[1-7]$} $one]} {
+        fail "[file tail $script] routes signals on $one, expected M1 to M7 at most"
+      }
     }
   }
 }
 if {$settings == 0} {
   fail "no set_routing_layers -signal in the flow"
 } else {
-  pass "signal routing layers end at M7 ($settings settings)"
+  pass "signal routing layers end at M7 or below ($settings settings)"
 }
 set high_wires 0
 foreach net [$block getNets] {
