@@ -12,22 +12,29 @@ it and loads its packets into two 64x256 staging macros. The die is
 246.24 x 123.12 um with 43,126 placed cells, 897 of them spare cells for
 metal-only fixes, and six macros.
 
-This is release 1.2. Every figure below comes from release run r26 at
-commit a7ced5d, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, which gave SIGNOFF PASS with every one of the project's own checks
-passing. Release 1.2 has the RTL, the function, the placement and the spare
-cells of release 1.1 (commit 8c58e25), which the sign-off command's frozen
-check confirmed against the 1.1 layout, and a core_clk tree built to a
-plan: 42.6 ps of skew and 288.2 ps of insertion at SS, against 79.1 and
-330.0 ps in release 1.1. The sdi_clk, frl_clk and ring_clk trees are
-balanced on the routed layout and have no more skew or insertion than in
-release 1.1 at any corner.
+This is release 1.3, commit 031b670: release 1.2's layout (commit a7ced5d)
+with a metal-only fix of two register-ring defects. A guarded register
+write while the core end is in reset is now refused and flags CMD_DROPPED
+instead of being lost, and UNDERFLOW is set again after a clear while an
+underflow goes on (``interface.rst``, Registers and Commands). Every figure
+below comes from release run r30, a ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout, which gave SIGNOFF PASS for release 1.2's layout and
+for the fix, with every one of the project's own checks passing on both.
+The fix adds, removes, moves and resizes no cell, and changes the masks
+**M1, V1, M2, V2 and M3** alone; V3 to M9 are those of release 1.2, which
+the sign-off command's frozen check confirmed. Timing, power, drop, hold
+buffers and clock trees are release 1.2's.
 
 Views
 -----
 
-``make handoff`` writes these into ``build/handoff/``. ``integration.rst``
-describes each one and what the chip must provide.
+``make status-fix`` writes release 1.3's views into
+``build/eco/status_fix/handoff/``, and ``make handoff`` release 1.2's into
+``build/handoff/``. The GDS, netlist, SPEF, Liberty and SDC files of the two
+differ. The LEF, the pin files and the spare list are the same, which
+``make status-fix-abstract-check`` shows, so a chip floorplan made for
+release 1.2 takes release 1.3 unchanged. ``integration.rst`` describes each
+view and what the chip must provide.
 
 .. list-table::
    :header-rows: 1
@@ -51,18 +58,38 @@ describes each one and what the chip must provide.
    * - frl_bridge_spares.txt
      - spare cells as placed, equal to the list in ``spares/``
 
-``make handoff-check`` reads the views in a fresh timer session for each
-mode and corner. On this layout they read within 6.0 ps of sign-off's setup
-slack and 0.9 ps of its hold slack.
+``make handoff-check`` and ``make status-fix-handoff-check`` read the
+views in a fresh timer session for each mode and corner. On both layouts
+they read within 6.0 ps of sign-off's setup slack and 0.9 ps of its hold
+slack.
 
 Spare cells
 -----------
 
 39 groups of 23 LVT spare cells (84.7 um2, 1.23% of the standard-cell area)
-lie at the places in frl_bridge_spares.txt, inputs tied and outputs open,
-with every register within 30 um of a group. A fix after tape-out can use
-them by changing the wiring layers alone. To ask for one, send the netlist
-edit as ``integration.rst`` (Spare cells and metal-only fixes) describes.
+lie at the places in frl_bridge_spares.txt, with every register within
+30 um of a group. Release 1.3 uses three cells of group g22:
+spare_g22_nand2_0 and spare_g22_inv_2 in the command guard, and the high
+tie spare_g22_tiehi_1, which still ties its row's spares and now also holds
+one input of the former underflow edge detector
+(``eco/status_fix/spares_used.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Cells left unused after release 1.3
+   * - g22
+     - 20 of 23: 2 SDFHx1, 2 BUFx2, 3 INVx1, NAND2xp5, 2 NOR2xp33,
+       AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5, XOR2xp5, XNOR2xp5, AO22x1,
+       and three ties (both of the lower row and the upper low tie)
+   * - the other 38
+     - 23 of 23 each
+
+Every unused spare has its inputs tied and its output open. A later fix can
+use them by changing the wiring layers alone. To ask for one, send the
+netlist edit as ``integration.rst`` (Spare cells and metal-only fixes)
+describes.
 
 Hold buffers
 ------------

@@ -8,8 +8,10 @@ north edge. This page lists what the chip around the block must provide.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into ``build/handoff/`` from the
-routed layout.
+``make status-fix`` builds the views below into
+``build/eco/status_fix/handoff/`` from release 1.3's layout, the fix of
+release 1.2, and ``make handoff`` into ``build/handoff/`` from release
+1.2's. The LEF, pin files and spare list of the two are the same.
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +70,10 @@ register behind a clock gate would be clocked.
 ``make handoff-check`` reads the views in a fresh timer session for each
 mode and corner and fails on a missing or broken view, a warning about an
 object, an unconstrained endpoint or a negative slack. It prints the worst
-slacks beside those of the sign-off run on the same GDS. On the release
-layout (run r26) the views read setup slack within 6.0 ps and hold slack
-within 0.9 ps of sign-off's, which extracts its own parasitics. On an
+slacks beside those of the sign-off run on the same GDS
+(``make status-fix-handoff-check`` for release 1.3's views). On both
+layouts (runs r26 and r29) the views read setup slack within 6.0 ps and
+hold slack within 0.9 ps of sign-off's, which extracts its own parasitics. On an
 earlier layout, with sign-off's SPEF in place of frl_bridge.spef, the two
 agreed to 0.1 ps at SS in functional mode.
 
@@ -259,17 +262,26 @@ serves as one. Every register of the block lies within 30 um (Manhattan) of
 a group's centre, and the ring node, core control and the packer head have
 a group beside them.
 
+Release 1.3 is such a fix. It uses spare_g22_nand2_0, spare_g22_inv_2 and
+the high tie spare_g22_tiehi_1, which still ties its row's spares as well.
+Group g22 has 20 of its 23 cells left (2 SDFHx1, 2 BUFx2, 3 INVx1,
+NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5, XOR2xp5,
+XNOR2xp5, AO22x1 and three ties), and the other 38 groups all of theirs.
+
 To ask for a metal-only fix, send the change as an edit of frl_bridge.v:
 the nets to cut, the spares to use by their names in frl_bridge_spares.txt,
 and the new connections. The fix is made on the released database by an
-edits file for ``make metal-eco`` (``eco/spare_trial/edits.tcl`` is an
-example), which frees the spares that it takes from their tie cells,
-reconnects them and routes the changed nets again. Its sign-off
-configuration holds the cells, their places, the pins and the outline to
-the release (``[frozen]`` with base_layers and placement), so only the
-wiring and via layers change, and proves the new netlist equal to the
-changed RTL. You then receive a new GDS, netlist, SPEF and timing models.
-The LEF and the pin files stay as they are.
+edits file for ``make metal-eco`` (``eco/status_fix/edits.tcl`` is the one
+of release 1.3), which frees the spares that it takes from their tie cells
+and reconnects them. The changed nets are then routed alone, from M2 with
+the top layer as low as closes, while every other net is held as it was
+and no new wire runs beside a clock wire, and their wiring is spliced into
+the released DEF. Its sign-off configuration holds the cells, their places,
+the pins, the outline, the clock trees and every layer above the changed
+ones to the release (``[frozen]``), and proves the new netlist equal to the
+changed RTL. Release 1.3 changed the masks M1, V1, M2, V2 and M3 only. You
+then receive a new GDS, netlist, SPEF, timing models and constraints. The
+LEF and the pin files stay as they are.
 
 Power
 -----

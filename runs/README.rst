@@ -352,6 +352,17 @@ file.
      - 43,126
      - 6,899.6
      - ``r29-status-fix-signoff.rst``
+   * - r30
+     - 031b670
+     - sign-off of release 1.2's layout and of the fix, ``--release``, clean clone
+     - 167.1 (sign-off)
+     - 0
+     - 7.2 (sign-off)
+     - 0
+     - 0 judged
+     - 43,126
+     - 6,899.6
+     - ``r30-release.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

@@ -7,7 +7,8 @@ number in four reassembly buffers, rebuilds each 8K line pair, averages its
 chroma to 4:2:0, and sends it east as 18-bit characters with RS(255,251)
 parity on four FRL lanes. A register ring on the north edge configures it and
 loads its InfoFrames. The core clock is 1.0625 GHz, and the block holds
-43,126 placed cells, 897 of them spare cells, and six SRAM macros.
+43,126 placed cells, 897 of them spare cells (three of which release 1.3's
+fix uses), and six SRAM macros.
 
 ![Placed layout: macros outlined, registers coloured by unit, spare groups in magenta, pins in red](doc/layout.png)
 
@@ -18,23 +19,23 @@ dark grey. The 39 spare groups are the short magenta bars. Other logic is
 light grey, and the pins are red ticks on the edges. The core_clk tree is
 drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree).
 
-**Release 1.2** is commit a7ced5d. `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it beside the locked limits (run r26) gave SIGNOFF
-PASS with the lock and the frozen check against release 1.1 included, and
-every one of the project's own checks passed. It replaces commit b7d126c
-(run r22), which passed the same way but left 8 of the sdi_clk, frl_clk and
-ring_clk trees' 24 figures worse than release 1.1's by 0.2 to 1.1 ps
-([runs/r23-other-trees.rst](runs/r23-other-trees.rst)); a leaf balance of
-those trees after routing now holds all 24 at or under 1.1's
-([runs/r24-leaf-balance.rst](runs/r24-leaf-balance.rst)). The commits
-after a7ced5d change no part of the layout.
+**Release 1.3** is commit 031b670. It is release 1.2's layout with a
+metal-only fix of two register-ring defects, made with spare cells
+([Changes in release 1.3](#changes-in-release-13)). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it beside the locked
+limits (run r30) gave SIGNOFF PASS for release 1.2's layout, with the
+frozen check against release 1.1, and for the fix, with its own frozen
+check against release 1.2, and every one of the project's own checks
+passed on both. The commits after 031b670 change no part of either layout.
 
+**Release 1.2** is commit a7ced5d (run r26), and stays the base of the fix:
+`make` still rebuilds its layout byte for byte, and the fix starts only
+from a final DEF with release 1.2's hash (`eco/status_fix/base.sha256`).
 **Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
-92068af (run r11). Both stay buildable: `make release-base` rebuilds release
-1.1's final layout from its commit in `build/release-1.1/`, and
-`make release-1.0` release 1.0's in `build/release-1.0/`, each checked
-against the hash of the DEF taken at its release. The frozen check of
-release 1.2 compares with release 1.1.
+92068af (run r11). `make release-1.2`, `make release-base` (1.1) and
+`make release-1.0` rebuild each one's final layout from its commit in
+`build/release-<n>/`, checked against the hash of the DEF taken at its
+release.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and
 pin orders are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -43,6 +44,45 @@ plan and the analysis of the surviving mutants are in
 integration are in [doc/integration.rst](doc/integration.rst) and the
 one-page hand-off note is [doc/handoff.rst](doc/handoff.rst). The runs that
 decided something are in [runs/](runs/README.rst).
+
+## Changes in release 1.3
+
+Two defects of release 1.2's RTL are fixed, and you see the change at the
+register ring (`doc/interface.rst`, Registers and Commands):
+
+- A write of CMD, STATUS, SLOT_INDEX or SLOT_DATA while the core end is in
+  reset, or within two ring_clk cycles of its release, was acknowledged and
+  lost, with CMD_BUSY 0 and no CMD_DROPPED. CMD_BUSY now reads 1 until the
+  core end can take a command, so such a write is ignored and sets
+  CMD_DROPPED, as any guarded write does while a command is in flight.
+  CMD_BUSY reads 0 again within three ring_clk cycles of the core's release.
+- UNDERFLOW was set only when an underflow began, so a clear during a
+  continuing underflow left it at 0 while the lanes still sent idle words.
+  It is now set from the underflow level in every cycle of an underflow.
+
+The fix is an ECO on release 1.2's routed database, so rtl/ and the flow stay
+as released. The RTL and bench changes are patches in `eco/status_fix/`,
+which make applies to copies under `build/eco/status_fix/`. The edits file
+(`eco/status_fix/edits.tcl`) takes spare_g22_nand2_0 and spare_g22_inv_2
+for the command guard and ties the B input of the underflow edge detector's
+XNOR to the group's high tie spare_g22_tiehi_1. No cell is added, removed,
+moved or resized. The seven changed nets are routed alone on M2 and M3 with
+every other net held, so the masks that differ from release 1.2 are
+**M1, V1, M2, V2 and M3** (M1 only at the new vias' landings); V3 to M9 are
+unchanged, which the sign-off frozen check holds
+([runs/r28-status-fix-route.rst](runs/r28-status-fix-route.rst)). Of the
+897 spare cells 894 are left as they were: group g22 keeps 20 of its 23
+cells unused, and the other 38 groups all 23 each. The bench cases of both
+defects failed on release 1.2's RTL and pass on the fix
+([runs/r27-status-fix-cases.rst](runs/r27-status-fix-cases.rst)).
+
+The specification now also states what the block already did where it was
+silent: an acknowledged frame for this node sets MALFORMED, STATUS and
+STATE reset with the core and keep their copy through a long core reset,
+STATE follows CMD_BUSY within 16 ring_clk cycles, LINE_WORDS changes safely
+only with LINK_EN cleared around the two writes, and THRESHOLD below 18
+stops or starves the stream. The bench checks each of them in its existing
+runs on release 1.2 and on the fix.
 
 ## Changes in release 1.2
 
@@ -79,35 +119,37 @@ core_clk to 79.1 ps of skew and FF hold to +2.9 ps
 
 ## Targets and results
 
-Every figure of release 1.2 comes from release run r26 (commit a7ced5d),
-those of release 1.1 from run r16, unless the row names
-another source.
+Every figure of release 1.3 (the fix) and of release 1.2's layout comes
+from release run r30 (commit 031b670), which signs off both, unless the row
+names another source. Release 1.2's figures are those of its own release
+run r26 as well, since r30 rebuilt its layout byte for byte.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Source |
+| Target | Limit | Release 1.3 (fix) | Release 1.2 | Source |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk, 941 ps period) | +166.6 ps | sign-off slack |
-| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.2 ps (FF, func), +8.1 ps (FF, shift) | +2.9 ps | sign-off slack |
-| Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | 4.19% | `make hold-share` |
-| Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | 79.1 ps | `make clock-tree` |
-| Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | 330.0 ps | `make clock-tree` |
-| SLVT share | at most 32% of instances | 0.27% | 0.25% | `make slvt-share` |
-| Starting utilization | 52% | 51.95%, 52.24% with the spares (54.83% routed) | same (54.69% routed) | `make check-floorplan`, sign-off placement |
-| Outline | 2:1, long axis west to east | 246.24 x 123.12 um die, as before | same | `make check-floorplan`, sign-off goals, frozen |
-| Pin orders | written, placed exactly | 576 pins at their positions in `pins/` | same | `make check-floorplan`, `make handoff` |
-| Static IR drop | 2% per rail, 3 mW per macro | 1.74% VDD, 1.49% VSS (estimate) | 1.70%, 1.51% | sign-off ir |
-| Read to lane FIFO write | at most 10 core cycles | 9, RTL and routed netlist | 9 | `make latency latency-routed` |
-| SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | 0.83 | `make latency latency-routed` |
+| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk, 941 ps period) | +167.1 ps | sign-off slack |
+| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.2 ps (FF, func), +8.1 ps (FF, shift) | same | sign-off slack |
+| Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | same | `make hold-share` |
+| Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | same | `make clock-tree`, `make status-fix-checks` |
+| Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | same | `make clock-tree`, `make status-fix-checks` |
+| SLVT share | at most 32% of instances | 0.27% | same | `make slvt-share` |
+| Starting utilization | 52% | 51.95%, 52.24% with the spares (54.83% routed) | same | `make check-floorplan`, sign-off placement |
+| Outline | 2:1, long axis west to east | 246.24 x 123.12 um die | same | `make check-floorplan`, sign-off goals, frozen |
+| Pin orders | written, placed exactly | 576 pins at their positions in `pins/`, LEF and pin files equal to release 1.2's | same | `make check-floorplan`, `make status-fix-abstract-check` |
+| Static IR drop | 2% per rail, 3 mW per macro | 1.74% VDD, 1.49% VSS (estimate) | same | sign-off ir |
+| Read to lane FIFO write | at most 10 core cycles | 9, RTL and routed netlist | 9 | `make latency latency-routed`, `make status-fix-checks` |
+| SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | 0.83 | same |
 | Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | 2,385.2 | bench workload |
-| Signal routing | M1 to M7 | M2 to M7, the core_clk trunk on M5 to M7, 0 violations | M2 to M7 | sign-off routing |
+| Signal routing | M1 to M7 | M2 to M7, the changed nets on M2 and M3, 0 violations | M2 to M7 | sign-off routing |
 | DRC, LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | same | sign-off coverage, mutants |
-| Function of release 1.1 | unchanged | 0 changes to ports, logic, pins, pin order, outline | (against 1.0) | sign-off frozen |
-| Spare cells | at their places, tied, unloaded | 897 cells in 39 groups, 1.23% of cell area | same | `make check-spares`, `make spares-check` |
+| Function against the base | as intended | release 1.2 with only the 541 registers of the two fixed cones changed | release 1.1's, 0 changes | sign-off frozen |
+| Metal-only fix | no cell added, removed, moved or resized | 0, 0, 0, 0; 7 nets rerouted of 7 unrouted; V3 to M9 unchanged | - | sign-off frozen, goals |
+| Spare cells | at their places, tied, unloaded but those used | 897 cells in 39 groups, 3 used (g22) | 897, none used | `make check-spares`, `make status-fix-checks` |
 | No unknown control output after reset | none | none, RTL and routed netlist | none | `make xcheck xcheck-routed` |
 | Scan shift | every chain | 16 chains of 642 to 646 flops | same | `make scan-shift` |
-| Shift clock window | 29 ps or more (integration notes) | 52 ps (flow's parasitics), 54 ps (sign-off's) | 31 ps, 29 ps | `make shift-clock-window` |
-| Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | within 5.3 ps setup, 2.4 ps hold | `make handoff-check` |
-| Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | 42,899 | sign-off placement |
+| Shift clock window | 29 ps or more (integration notes) | 52 ps (flow's parasitics) | 52 ps, 54 ps on sign-off's | `make shift-clock-window` |
+| Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | same | `make handoff-check`, `make status-fix-handoff-check` |
+| Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | same | sign-off placement |
 
 The requirements planned about 50,000 placed instances. At four pixels a
 cycle, the only value that the quad mapping takes, synthesis gives 36,309
@@ -120,7 +162,11 @@ reach the earlier figure.
 Skew and insertion in func mode from `make clock-tree` on the final layout
 with the flow's parasitics, each domain's registers and macro clock pins
 counted; release 1.1's figures, measured the same way on its rebuilt
-layout, in brackets.
+layout, in brackets. The fix of release 1.3 moves no clock wire, and its
+trees give the same figures at every corner (`make status-fix-checks`
+compares them with release 1.2's). Its new wires cross a ring_clk leaf, which
+moves that tree's earliest arrival at TT by 0.007 ps
+([runs/r28-status-fix-route.rst](runs/r28-status-fix-route.rst)).
 
 | Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
 |---|---|---|---|---|---|---|
@@ -154,7 +200,10 @@ best of the designs tried, 3.86 mW).
 
 ## Closed and open
 
-Closed in release 1.2: the other three trees no worse than release 1.1 at
+Closed in release 1.3: the command lost during a core reset and the
+UNDERFLOW bit that a clear could hide, as a metal-only fix with spare cells
+and its own sign-off, and the specification's silent cases of the register
+ring, with bench checks. Closed in release 1.2: the other three trees no worse than release 1.1 at
 any corner, the designed core_clk top, the tree shown not to
 swing between placements, the macro advance chosen by the budget, hold at
 FF above 5 ps, and mutant 15's argument on a committed proof. Closed in
@@ -168,7 +217,14 @@ scan port constraints of the flow
 stand alone, and the shift clock balance
 ([runs/r08-shift-clock.rst](runs/r08-shift-clock.rst)).
 
-Missed in release 1.2, listed with the cause in
+Found while writing release 1.3's specification, and stated in
+`doc/interface.rst`: at the nominal clocks THRESHOLD 11 to 17 did not run the
+lane FIFO empty in the runs tried (2 to 10 did), so the text says that 2 to
+17 can underflow, and the bench checks 2. A LINE_WORDS value half written
+between the two byte writes is confirmed by a run outside the bench only,
+because whether a line pair is released in between depends on timing.
+
+Missed in release 1.2 and still open in release 1.3, listed with the cause in
 [runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
 
 - Clock power is 24% over release 1.1's, against the aim of 10%.
@@ -197,12 +253,12 @@ layout, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check, early sign-off |
+| `make ci` | the test command: bench, coverage, mutants (of release 1.2's sources and of the fix's patched ones), synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check, early sign-off |
 | `make bench` | every testbench run, with its time |
 | `make synth`, `make place`, `make gds` | the flow up to that stage, the ECO stage included; each stage reruns only when its inputs change |
 | `make synth-units` | the cell count by unit |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, constraints per mode and pin orders in `build/handoff/` |
-| `make signoff` | everything from the sources to GDS, the hand-off views, the sign-off command, then the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | everything from the sources to GDS, the fix included, the hand-off views, the sign-off command on release 1.2's layout and on the fix, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make latency`, `make xcheck`, `make scan-shift` | the project's own simulations |
 | `make shift-clock-window`, `make handoff-check` | the shift clock balance and the hand-off views, timed as a chip would |
 | `make pins`, `make pins-check` | write or check the pin lists |
@@ -210,7 +266,11 @@ layout, simulation and equivalence tools that
 | `make release-base`, `make release-1.0` | rebuild release 1.1's or release 1.0's final DEF and check its hash |
 | `make trunk`, `make trunk-check` | write or check the core_clk trunk list |
 | `make clock-swing` | run the clock stage on release 1.0's and this layout's placements and compare the trees |
-| `make spare-trial` | the trial metal-only fix on a scratch copy, with its sign-off (`make metal-eco METAL_ECO_EDITS=...` for a real one) |
+| `make status-fix` | release 1.3's fix: the patched sources, their synthesis, the metal-only fix on release 1.2's database and its hand-off views in `build/eco/status_fix/` |
+| `make status-fix-signoff` | the fix's sign-off configuration and its own checks (`make status-fix-checks`, `status-fix-abstract-check`, `status-fix-handoff-check`) |
+| `make status-fix-picture` | draw the fix's changed nets and spares in `doc/eco_status_fix.png` |
+| `make release-1.2` | rebuild release 1.2's final DEF and check its hash |
+| `make spare-trial` | the trial metal-only fix of r13 on a scratch copy, with its sign-off |
 | `make unit-spread` | where each link's ingress registers lie, its sdi_clk tree and its wire |
 | `make gate-proof` | the property proof that no register behind the staging clock gate changes while the gate is closed, with its covers ([runs/r17-gate-proof.rst](runs/r17-gate-proof.rst)) |
 | `make clock-picture` | draw the core_clk tree over the final layout in `build/layout/clock_tree.png`, one colour a level, and check that it reaches the six macro clock pins |
@@ -222,4 +282,5 @@ four-state simulation after reset, the scan shift through all 16 chains,
 skew and insertion per domain, the SLVT and hold-buffer shares, the
 floorplan, pin and scan targets, the spare cells, the core_clk trunk list,
 the bump feed points, the shift clock window, the hand-off views and the
-staging clock gate proof.
+staging clock gate proof, and for the fix its clock trees against release
+1.2's and its LEF and pin files against release 1.2's.
