@@ -49,3 +49,6 @@ buffers, 0.27% SLVT.
 CI (``.ci/run`` on a clean clone of 031b670, with an empty HOME, run
 beside this release run) passed in 8 min 43 s with the function checks of
 both configurations: ``ci: 8 passed, 0 failed``.
+Alone on the machine, CI on a clean clone of 6fa2b84, which adds only
+documents, passed in 9 min 11 s, against 7 min 5 s before the fix's
+function checks joined it.
