@@ -2166,7 +2166,7 @@ module frl_bridge_tb;
     frl_period = 3.6;
     ring_period = 20.0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns > 0.8 && period_ns < 1.1) core_period = period_ns;
+      if (period_ns > 0.7 && period_ns < 1.1) core_period = period_ns;
       else if (period_ns > 6.0 && period_ns < 7.5) sdi_period = period_ns;
       else if (period_ns > 3.0 && period_ns < 4.2) frl_period = period_ns;
       else if (period_ns > 15.0 && period_ns < 25.0) ring_period = period_ns;
