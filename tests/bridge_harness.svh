@@ -6,7 +6,15 @@
   logic frl_clk  = 1'b0;
   logic ring_clk = 1'b0;
 
-  always #470.588 core_clk = ~core_clk;
+  // The core period comes from the build, in ps, for each speed grade
+`ifndef CORE_PERIOD_PS
+`define CORE_PERIOD_PS 941.176
+`endif
+  localparam real CORE_PERIOD = `CORE_PERIOD_PS;
+
+  initial $display("%m: core_clk period %0.3f ps", CORE_PERIOD);
+
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   always #3367    sdi_clk  = ~sdi_clk;
   always #1800    frl_clk  = ~frl_clk;
   always #10000   ring_clk = ~ring_clk;
