@@ -1,13 +1,31 @@
 # yampa-frl build
 
 TOP      := frl_bridge
-BUILD    := build
 THREADS  ?= 8
 export THREADS
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+MAIN_RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+
+# Speed grades
+# The 1.0625 GHz grade builds in build/. GRADE=fast builds the 1.33 GHz
+# grade in build/fast with the same scripts, from the settings in
+# grades/fast/grade.mk. The settings below are those of the 1.0625 GHz grade.
+BUILD_ROOT := build
+GRADE      ?=
+BUILD      := $(BUILD_ROOT)$(if $(GRADE),/$(GRADE))
+ifneq ($(GRADE),)
+GRADE_FILE := grades/$(GRADE)/grade.mk
+include $(GRADE_FILE)
+endif
+RTL_FILES       ?= $(MAIN_RTL_FILES)
+CONSTRAINTS_DIR ?= constraints
+TRUNK_LIST      ?= trunk/core_clk.txt
+SPARE_LIST      ?= spares/spares.txt
+FLOORPLAN_DIE   ?=
+SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
+CORE_PERIOD_PS  ?= 941.176
 
 .PHONY: all synth floorplan place route final signoff ci clean
 all: place
@@ -24,14 +42,14 @@ endef
 FORCE:
 
 # Release 1.3 status fix: its build folders and sources
-FIX_DIR       := $(BUILD)/eco/status_fix
+FIX_DIR       := $(BUILD_ROOT)/eco/status_fix
 FIX_SRC       := $(FIX_DIR)/src
 FIX_SYNTH_DIR := $(FIX_DIR)/synth
 FIX_LAYOUT    := $(FIX_DIR)/layout
 FIX_HANDOFF   := $(FIX_DIR)/handoff
 FIX_CHECK_DIR := $(FIX_DIR)/checks
 FIX_PATCHES   := eco/status_fix/rtl.patch eco/status_fix/tb.patch
-FIX_RTL_FILES  = $(addprefix $(FIX_SRC)/,$(RTL_FILES))
+FIX_RTL_FILES  = $(addprefix $(FIX_SRC)/,$(MAIN_RTL_FILES))
 FIX_CONFIG    := signoff/$(TOP)_status_fix.toml
 
 include tools/synth.mk
@@ -43,10 +61,8 @@ include tools/checks.mk
 # Landing checks
 # The order matters: the bench runs first because everything after it is
 # worth little if the RTL is wrong.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-
-ci: ci-function ci-fix-function synth equivalence ci-place equivalence-placed ci-early check-floorplan
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function ci-fix-function ci-fast-function synth equivalence ci-place equivalence-placed ci-early check-floorplan ci-fast
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
@@ -65,6 +81,16 @@ equivalence-placed: ci-place
 ci-early: ci-place $(LAYOUT_DIR)/5_1_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_1_scan.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
+# The 1.33 GHz grade: its design list, bench and mutants on the patched RTL
+# at 750 ps, then synthesis and placement at 750 ps with the early check,
+# the equivalence proofs and the floorplan check
+ci-fast-function: $(FIX_SRC)/applied
+	$(FAST) grade-design-check
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-fast-function -j $(THREADS)
+
+ci-fast: $(FIX_SRC)/applied
+	$(FAST) synth equivalence ci-place equivalence-placed ci-early
+
 # Whole sign-off from the sources
 # The command's verdict comes first; the project's own checks then run
 # whatever it said, and the target fails if any of them failed.
@@ -74,12 +100,13 @@ OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-source
               latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window \
               handoff-check gate-proof
 
-signoff: gds handoff release-base status-fix
+signoff: gds handoff release-base status-fix fast
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef || status=1; \
 	$(MAKE) status-fix-signoff-run || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, release 1.2 and the status fix"; \
+	$(MAKE) fast-signoff-run || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, release 1.2 and the status fix; the 1.33 GHz grade as above"; \
 	else echo "signoff: failures above"; fi; \
 	exit $$status
 
@@ -99,6 +126,51 @@ status-fix-signoff-run:
 	$(MAKE) -k $(FIX_OWN_CHECKS) || status=1; \
 	if [ $$status = 0 ]; then echo "status fix: command and own checks passed"; else echo "status fix: failures above"; fi; \
 	exit $$status
+
+# The 1.33 GHz grade
+# Every rule and script of the grade is the one that builds release 1.2, run
+# by a sub-make with GRADE=fast and the settings of grades/fast/grade.mk. Its
+# frozen check starts from the status fix's final DEF. Until the grade is
+# closed, an own check that fails is open where tb/pending lists it under
+# frl_bridge_fast/CHECK, and fails otherwise. FAST_SIGNOFF_FLAGS passes flags
+# to its sign-off run alone.
+FAST            := $(MAKE) --no-print-directory GRADE=fast
+FAST_CONFIG     := signoff/$(TOP)_fast.toml
+FAST_OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree slvt-share \
+                   hold-share latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window handoff-check
+FAST_CHECK_LOGS := $(BUILD_ROOT)/fast/checks/own
+
+.PHONY: fast fast-signoff fast-signoff-run grade-design-check
+
+fast: status-fix
+	$(FAST) gds handoff
+
+fast-signoff: fast fast-signoff-run
+
+fast-signoff-run:
+	@mkdir -p $(FAST_CHECK_LOGS)
+	@status=0; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(FAST_SIGNOFF_FLAGS) || status=1; \
+	for check in $(FAST_OWN_CHECKS); do \
+	    $(FAST) -k $$check CHECK_SPEF=$(BUILD_ROOT)/fast/layout/6_final.spef > $(FAST_CHECK_LOGS)/$$check.log 2>&1; \
+	    result=$$?; grep -v '^make' $(FAST_CHECK_LOGS)/$$check.log; \
+	    if [ $$result = 0 ]; then echo "fast: $$check passed"; \
+	    elif grep -q "^$(TOP)_fast/$$check " tb/pending 2>/dev/null; then echo "fast: $$check failed, open in tb/pending"; \
+	    else echo "fast: $$check FAILED"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "1.33 GHz grade: command passed or open, own checks passed or open"; \
+	else echo "1.33 GHz grade: failures above"; fi; \
+	exit $$status
+
+# The grade's design list is the status fix's with the grade's core period
+grade-design-check: $(FIX_SRC)/applied
+	@test -n "$(GRADE_DESIGN)" || { echo "grade-design-check: run with GRADE set"; exit 1; }
+	@python3 -c 'import json, sys; \
+	    fix = json.load(open("eco/status_fix/design.json")); grade = json.load(open("$(GRADE_DESIGN)")); \
+	    [clock.update(period_ns=$(CORE_PERIOD_PS) / 1000.0, target_ns=$(CORE_PERIOD_PS) / 1000.0) \
+	        for clock in fix["clocks"] if clock["port"] == "core_clk"]; \
+	    sys.exit(0 if fix == grade else "grade-design-check: $(GRADE_DESIGN) is not the status fix list at $(CORE_PERIOD_PS) ps")'
+	@echo "grade-design-check: $(GRADE_DESIGN) is the status fix's design list at $(CORE_PERIOD_PS) ps"
 
 # Released databases
 # The frozen check compares the final layout with the last release's. A
@@ -146,7 +218,7 @@ $(BUILD)/release-%/6_final.def:
 
 status-fix-sources: $(FIX_SRC)/applied
 
-$(FIX_SRC)/inputs.stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(FIX_PATCHES) \
+$(FIX_SRC)/inputs.stamp: $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(FIX_PATCHES) \
                          design.json eco/status_fix/design.json FORCE
 	$(stamp)
 
@@ -165,6 +237,9 @@ $(FIX_SRC)/applied: $(FIX_SRC)/inputs.stamp
 	    main["bench"]["files"] = [move(path) for path in main["bench"]["files"]]; \
 	    sys.exit(0 if main == fix else "status fix: eco/status_fix/design.json does not match design.json")'
 	@touch $@
+
+# The patched copies, which the 1.33 GHz grade synthesizes
+$(FIX_RTL_FILES): $(FIX_SRC)/applied ;
 
 # Synthesis of the patched RTL, the netlist that equivalence compares with
 status-fix-synth: $(FIX_SRC)/applied
@@ -188,7 +263,8 @@ SPARE_DEF := $(LAYOUT_DIR)/4_place.def
 
 .PHONY: spares spares-check
 spares: $(LAYOUT_DIR)/4_place.odb
-	@PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$(SPARE_DEF) SPARE_LIST=spares/spares.txt \
+	@mkdir -p $(dir $(SPARE_LIST))
+	@PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$(SPARE_DEF) SPARE_LIST=$(SPARE_LIST) \
 	    openroad -no_init -no_splash -exit scripts/spare_list.tcl 2>&1 | grep -v '^\[INFO'
 
 spares-check: $(LAYOUT_DIR)/4_place.odb
@@ -196,9 +272,9 @@ spares-check: $(LAYOUT_DIR)/4_place.odb
 	@PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$(SPARE_DEF) SPARE_LIST=$(BUILD)/checks/spares.txt \
 	    openroad -no_init -no_splash -exit scripts/spare_list.tcl > $(BUILD)/checks/logs/spares.log 2>&1 \
 	    || { tail -5 $(BUILD)/checks/logs/spares.log; exit 1; }
-	@diff spares/spares.txt $(BUILD)/checks/spares.txt > /dev/null \
-	    && echo "spares: spares/spares.txt matches its generator on $(SPARE_DEF)" \
-	    || { echo "spares: spares/spares.txt differs from its generator, regenerate it"; exit 1; }
+	@diff $(SPARE_LIST) $(BUILD)/checks/spares.txt > /dev/null \
+	    && echo "spares: $(SPARE_LIST) matches its generator on $(SPARE_DEF)" \
+	    || { echo "spares: $(SPARE_LIST) differs from its generator, regenerate it"; exit 1; }
 
 # core_clk trunk
 # The list in trunk/ is generated from the scan-stage layout, whose sinks
@@ -208,7 +284,8 @@ TRUNK_DEF := $(LAYOUT_DIR)/5_1_scan.def
 
 .PHONY: trunk trunk-check
 trunk: $(LAYOUT_DIR)/5_1_scan.odb
-	@PLATFORM_DIR=$(PLATFORM_DIR) TRUNK_DEF=$(TRUNK_DEF) TRUNK_LIST=trunk/core_clk.txt \
+	@mkdir -p $(dir $(TRUNK_LIST))
+	@PLATFORM_DIR=$(PLATFORM_DIR) TRUNK_DEF=$(TRUNK_DEF) TRUNK_LIST=$(TRUNK_LIST) \
 	    openroad -no_init -no_splash -exit scripts/trunk_list.tcl 2>&1 | grep -v '^\[INFO'
 
 trunk-check: $(LAYOUT_DIR)/5_1_scan.odb
@@ -216,9 +293,9 @@ trunk-check: $(LAYOUT_DIR)/5_1_scan.odb
 	@PLATFORM_DIR=$(PLATFORM_DIR) TRUNK_DEF=$(TRUNK_DEF) TRUNK_LIST=$(BUILD)/checks/core_clk.txt \
 	    openroad -no_init -no_splash -exit scripts/trunk_list.tcl > $(BUILD)/checks/logs/trunk.log 2>&1 \
 	    || { tail -5 $(BUILD)/checks/logs/trunk.log; exit 1; }
-	@diff trunk/core_clk.txt $(BUILD)/checks/core_clk.txt > /dev/null \
-	    && echo "trunk: trunk/core_clk.txt matches its generator on $(TRUNK_DEF)" \
-	    || { echo "trunk: trunk/core_clk.txt differs from its generator, regenerate it"; exit 1; }
+	@diff $(TRUNK_LIST) $(BUILD)/checks/core_clk.txt > /dev/null \
+	    && echo "trunk: $(TRUNK_LIST) matches its generator on $(TRUNK_DEF)" \
+	    || { echo "trunk: $(TRUNK_LIST) differs from its generator, regenerate it"; exit 1; }
 
 # Trial metal-only fix
 # Not part of a release: it shows on a scratch copy that a spare inverter

@@ -2,9 +2,9 @@
 
 CHECK_DEF    ?= $(LAYOUT_DIR)/6_final.def
 CHECK_SPEF   ?=
-CHECK_SDC    ?= constraints/func.sdc
+CHECK_SDC    ?= $(CONSTRAINTS_DIR)/func.sdc
 CHECK_LOGS   := $(BUILD)/checks/logs
-CHECK_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) \
+CHECK_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) SPARE_LIST=$(SPARE_LIST) \
                 openroad -threads 2 -no_init -no_splash -exit
 
 # Run one script, keep its log and show its own lines
@@ -248,3 +248,18 @@ status-fix-picture:
 	    $(PYTHON_EXE) $(LAYOUT_FLOW)/eco_picture.py > $(FIX_CHECK_DIR)/logs/eco_picture.log 2>&1 \
 	    || { tail -20 $(FIX_CHECK_DIR)/logs/eco_picture.log; exit 1; }
 	@cat $(FIX_CHECK_DIR)/logs/eco_picture.log
+
+# Worst setup path of each planned path group at the SS corner
+# It reads the scan stage by default, with estimated wires and ideal clocks;
+# PATH_GROUPS_DEF and CHECK_SPEF give a later layout with its parasitics.
+PATH_GROUPS_DEF ?= $(LAYOUT_DIR)/5_1_scan.def
+PATH_GROUPS_SDC ?= $(if $(CHECK_SPEF),$(CONSTRAINTS_DIR)/func.sdc,$(LAYOUT_SDC)) $(CONSTRAINTS_DIR)/func_scan.sdc
+
+.PHONY: path-groups
+
+path-groups:
+	@mkdir -p $(CHECK_LOGS)
+	@echo "check: path groups of $(PATH_GROUPS_DEF)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(PATH_GROUPS_DEF) CHECK_SDC="$(PATH_GROUPS_SDC)" CHECK_SPEF=$(CHECK_SPEF) \
+	    openroad -threads 4 -no_init -no_splash -exit scripts/path_groups.tcl > $(CHECK_LOGS)/path_groups.log 2>&1; \
+	    status=$$?; grep '^path_groups' $(CHECK_LOGS)/path_groups.log; exit $$status

@@ -3,8 +3,14 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # core_clk
-create_clock -name core_clk -period 941.176 [get_ports core_clk]
-set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
+# A speed grade's constraints set its period and setup uncertainty before
+# reading this file. The crossings below that take core_clk's period follow.
+if {![info exists ::core_clk_period]} {
+    set ::core_clk_period 941.176
+    set ::core_clk_setup_uncertainty 28.3
+}
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
+set_clock_uncertainty -setup $::core_clk_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # sdi_clk
@@ -70,7 +76,7 @@ set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
 # Resets
 # Bound core_rst_n to one core_clk period, because its assertion is asynchronous and its release is synchronized
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Skip hold on core_rst_n, because reset_sync retimes its release
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound sdi_rst_n to one sdi_clk period, because its assertion is asynchronous and its release is synchronized
@@ -88,30 +94,30 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # sdi_clk and core_clk
 # Bound the ingress FIFO crossing to one core_clk period, because its Gray pointers and words pass synchronizers
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks sdi_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks sdi_clk] -to [get_clocks core_clk]
 # Skip hold on the ingress FIFO crossing, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks sdi_clk] -to [get_clocks core_clk]
 # Bound the ingress FIFO read pointer to one core_clk period, because it crosses through a Gray synchronizer
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sdi_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sdi_clk]
 # Skip hold on the ingress FIFO read pointer, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sdi_clk]
 
 # core_clk and frl_clk
 # Bound the lane FIFO crossing to one core_clk period, because its Gray pointers and words pass synchronizers
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks frl_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks frl_clk]
 # Skip hold on the lane FIFO crossing, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks frl_clk]
 # Bound the lane FIFO read pointer to one core_clk period, because it crosses through a Gray synchronizer
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks frl_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks frl_clk] -to [get_clocks core_clk]
 # Skip hold on the lane FIFO read pointer, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks frl_clk] -to [get_clocks core_clk]
 
 # ring_clk and core_clk
 # Bound the configuration and command crossings to one core_clk period, because their handshakes pass synchronizers
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Skip hold on the configuration and command crossings, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Bound the status crossing and the handshake acknowledges to one core_clk period, because they pass synchronizers
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Skip hold on the status crossing and the acknowledges, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

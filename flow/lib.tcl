@@ -36,6 +36,22 @@ set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OP
 set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 
+# Files that a speed grade gives in its own version
+# A grade names its constraints folder, trunk list and spare list in the
+# environment. Without them the files of the 1.0625 GHz grade are read.
+set ::project_dir [file normalize [file join [file dirname [info script]] ..]]
+
+proc project_file {variable default} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return [file join $::project_dir $default]
+}
+
+proc constraints_file {name} {
+  return [file join [project_file CONSTRAINTS_DIR constraints] $name]
+}
+
 proc read_stage {name} {
   read_db [file join $::env(LAYOUT_DIR) $name.odb]
 }

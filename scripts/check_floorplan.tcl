@@ -55,7 +55,7 @@ if {abs($utilization - 52.0) <= 0.5} {
 # netlist does not hold them yet.
 set spare_area 0.0
 set spare_count 0
-set spare_file [open [file join $root spares spares.txt]]
+set spare_file [open [project_file SPARE_LIST spares/spares.txt]]
 while {[gets $spare_file line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
@@ -86,6 +86,18 @@ if {abs($aspect - 2.0) <= 0.02} {
   pass $message
 } else {
   fail $message
+}
+
+# Hold a speed grade to its given die
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) given_width given_height
+  set message [format "die %.3f x %.3f um as given (%s x %s um)" [expr {$die_right - $die_left}] \
+    [expr {$die_top - $die_bottom}] $given_width $given_height]
+  if {abs($die_right - $die_left - $given_width) < 0.0005 && abs($die_top - $die_bottom - $given_height) < 0.0005} {
+    pass $message
+  } else {
+    fail $message
+  }
 }
 
 # Check the macros

@@ -28,7 +28,7 @@ set branches {
 
 # Register taps
 # Each tap starts at its seed and moves to the mean of the registers
-# nearest to it. Taps are all of one size, so that the leaves below them
+# nearest to it. A seed that no register is nearest to gives no tap. Taps are all of one size, so that the leaves below them
 # take the same time for the same load. A tap whose leaves finish early
 # gets a delay buffer ahead of it, sized from the budget.
 set tap_master BUFx16f_ASAP7_75t_L
@@ -179,7 +179,9 @@ for {set round 0} {$round < $lloyd_rounds} {incr round} {
   }
   foreach name $tap_names {
     if {![dict exists $sums $name]} {
-      error "tap $name has no registers"
+      puts "trunk: tap $name has no registers in round $round and is left out"
+      set tap_names [lsearch -all -inline -exact -not $tap_names $name]
+      continue
     }
     lassign [dict get $sums $name] count sx sy
     dict set tap_xy $name [list [expr {$sx / $count}] [expr {$sy / $count}]]

@@ -19,7 +19,7 @@ set stage_base [file join $::env(LAYOUT_DIR) $::env(BALANCE_OUTPUT)]
 file delete -force $stage_base.odb $stage_base.def $stage_base.spef $stage_base.drc.rpt
 
 # Read the scan link exceptions
-set scan_sdc [file join [file dirname [info script]] .. .. constraints func_scan.sdc]
+set scan_sdc [constraints_file func_scan.sdc]
 tee -variable sdc_messages "read_sdc $scan_sdc"
 if {[regexp -nocase {warning} $sdc_messages]} {
   error "warnings in $scan_sdc"

@@ -7,7 +7,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the scan link exceptions
-set scan_sdc [file join [file dirname [info script]] .. .. constraints func_scan.sdc]
+set scan_sdc [constraints_file func_scan.sdc]
 tee -variable sdc_messages "read_sdc $scan_sdc"
 if {[regexp -nocase {warning} $sdc_messages]} {
   error "warnings in $scan_sdc"
@@ -26,7 +26,7 @@ clock_tree_synthesis -max_slew 60 -max_skew 35 -clk_nets {sdi_clk frl_clk ring_c
 estimate_parasitics -placement
 
 # Read the core_clk trunk list
-set trunk_file [file join [file dirname [info script]] .. .. trunk core_clk.txt]
+set trunk_file [project_file TRUNK_LIST trunk/core_clk.txt]
 set trunk {}
 set file [open $trunk_file]
 foreach line [split [read $file] "\n"] {

@@ -4,7 +4,7 @@ set ::env(STAGE_INPUT) 5_4_route
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
-set constraints_dir [file join [file dirname [info script]] .. .. constraints]
+set constraints_dir [project_file CONSTRAINTS_DIR constraints]
 set stage_base [file join $::env(LAYOUT_DIR) 5_5_eco]
 
 # Remove an earlier result

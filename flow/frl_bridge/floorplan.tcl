@@ -33,6 +33,21 @@ set core_height [format %.3f [expr {round(($die_height - 2 * $margin) / 0.54) * 
 set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
 set die_width [format %.3f [expr {2 * $die_height}]]
 set core_width [format %.3f [expr {$die_width - 2 * $margin}]]
+
+# Take a given die instead
+# A speed grade is a drop-in for a released block, so it keeps that die and
+# core, and the netlist has to fit them within half a point of 52 %.
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  set die_width [format %.3f $die_width]
+  set die_height [format %.3f $die_height]
+  set core_width [format %.3f [expr {$die_width - 2 * $margin}]]
+  set core_height [format %.3f [expr {$die_height - 2 * $margin}]]
+  set given [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($given - 100 * $utilization) > 0.5} {
+    error [format "utilization %.2f %% in the given %s x %s um die, outside 52 +- 0.5 %%" $given $die_width $die_height]
+  }
+}
 puts [format "cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f %%" \
   $cell_area $macro_area $die_width $die_height $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

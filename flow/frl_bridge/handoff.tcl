@@ -87,7 +87,8 @@ if {$view eq "abstract"} {
     }
   }
   set placed [lsort $placed]
-  set file [open [file join [file dirname [info script]] .. .. spares spares.txt]]
+  set spare_list [project_file SPARE_LIST spares/spares.txt]
+  set file [open $spare_list]
   set written {}
   foreach line [split [read $file] \n] {
     if {[string trim $line] ne "" && [string index $line 0] ne "#"} {
@@ -97,14 +98,14 @@ if {$view eq "abstract"} {
   close $file
   set written [lsort $written]
   if {$placed ne $written} {
-    error "the [llength $placed] placed spares differ from the [llength $written] in spares/spares.txt"
+    error "the [llength $placed] placed spares differ from the [llength $written] in $spare_list"
   }
   set file [open [file join $out frl_bridge_spares.txt] w]
   puts $file "# frl_bridge spare cells as placed in 6_final.odb, inputs tied within each group, outputs open"
   puts $file "# name master x_um y_um orientation (DEF)"
   puts $file [join $placed \n]
   close $file
-  puts "frl_bridge_spares.txt: [llength $placed] spares, as listed in spares/spares.txt"
+  puts "frl_bridge_spares.txt: [llength $placed] spares, as listed in $spare_list"
   exit
 }
 
@@ -119,8 +120,8 @@ read_db [file join $::env(LAYOUT_DIR) 6_final.odb]
 set ::clock_tree_built 1
 set ::ports_without_drivers 1
 read_spef [file join $::env(LAYOUT_DIR) 6_final.spef]
-read_sdc [file join [file dirname [info script]] .. .. constraints func.sdc]
-read_sdc [file join [file dirname [info script]] .. .. constraints func_scan.sdc]
+read_sdc [constraints_file func.sdc]
+read_sdc [constraints_file func_scan.sdc]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name frl_bridge_$view [file join $out frl_bridge_$view.lib]
 puts "frl_bridge_$view.lib written"

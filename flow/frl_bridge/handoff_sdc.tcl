@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. lib.tcl]
 set_thread_count $::env(THREADS)
 set mode $::env(HANDOFF_VIEW)
-set constraints_dir [file normalize [file join [file dirname [info script]] .. .. constraints]]
+set constraints_dir [file normalize [project_file CONSTRAINTS_DIR constraints]]
 set mode_files [dict create func {func.sdc func_scan.sdc} shift {shift.sdc}]
 if {![dict exists $mode_files $mode]} {
   error "unknown mode $mode"

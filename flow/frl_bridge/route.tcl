@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
 # Read the scan link exceptions
-set scan_sdc [file join [file dirname [info script]] .. .. constraints func_scan.sdc]
+set scan_sdc [constraints_file func_scan.sdc]
 tee -variable sdc_messages "read_sdc $scan_sdc"
 if {[regexp -nocase {warning} $sdc_messages]} {
   error "warnings in $scan_sdc"

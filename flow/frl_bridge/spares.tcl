@@ -1,7 +1,7 @@
 # frl_bridge spare cells
 
 # Read the committed list
-set spare_list [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] spares spares.txt]
+set spare_list [project_file SPARE_LIST spares/spares.txt]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,21 @@
+# frl_bridge_fast, the 1.33 GHz speed grade
+
+# Function
+# Release 1.3's RTL, the status fix's patch applied to a copy of rtl/
+RTL_FILES = $(FIX_RTL_FILES)
+
+# Clock and constraints
+CONSTRAINTS_DIR := constraints/fast
+CORE_PERIOD_PS  := 750
+
+# Die and core of release 1.3, which the grade replaces in the chip floorplan
+FLOORPLAN_DIE := 246.24 123.12
+
+# Lists derived from the grade's own placement
+TRUNK_LIST := trunk/fast/core_clk.txt
+SPARE_LIST := spares/fast/spares.txt
+
+# Sign-off
+GRADE_DESIGN   := grades/fast/design.json
+SIGNOFF_CONFIG := signoff/frl_bridge_fast.toml
+SIGNOFF_DIR    := build/signoff/frl_bridge_fast
