@@ -4,7 +4,7 @@ CHECK_DIR      := $(BUILD)/checks
 ROUTED_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 BENCH_MODELS   := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
 CHECK_BENCH    := tests/bridge_harness.svh
-CHECK_SIM      := timeout 3600 poppy sim --timescale 1ps/1fs -I tests
+CHECK_SIM      := timeout 3600 poppy sim --timescale 1ps/1fs -I tests -DCORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
 # Kit cell models in every flavour
 # The kit ships the RVT models alone, so the LVT and SLVT ones are renamed

@@ -3,9 +3,11 @@
 LAYOUT_DIR     ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_FLOW    := flow/$(TOP)
-LAYOUT_SDC     ?= constraints/flow.sdc
-LAYOUT_SDC_ALL := $(LAYOUT_SDC) constraints/func.sdc constraints/ports.sdc
-LAYOUT_COMMON  := flow/lib.tcl $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_SDC_ALL)
+LAYOUT_SDC     ?= $(CONSTRAINTS_DIR)/flow.sdc
+LAYOUT_SDC_ALL := $(sort $(LAYOUT_SDC) $(CONSTRAINTS_DIR)/func.sdc constraints/flow.sdc constraints/func.sdc constraints/ports.sdc)
+SCAN_SDC_ALL   := $(sort $(CONSTRAINTS_DIR)/func_scan.sdc constraints/func_scan.sdc)
+SHIFT_SDC_ALL  := $(sort $(CONSTRAINTS_DIR)/shift.sdc constraints/shift.sdc)
+LAYOUT_COMMON  := flow/lib.tcl $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_SDC_ALL) $(if $(GRADE),$(LAYOUT_DIR)/settings)
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/$(TOP).png
 
 # Runs repeat exactly only at one thread count, so it is fixed here.
@@ -22,10 +24,19 @@ REPAIR_OPTIONS  := -skip_cell_moves -skip_pin_swap
 EXTRACT_OPTIONS := -for_timing
 CTS_OPTIONS     := -no_inverters
 
+# A speed grade's settings, rewritten only when one changes
+LAYOUT_SETTINGS := CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) TRUNK_LIST=$(TRUNK_LIST) SPARE_LIST=$(SPARE_LIST) \
+                   FLOORPLAN_DIE="$(FLOORPLAN_DIE)"
+
+$(LAYOUT_DIR)/settings: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(LAYOUT_SETTINGS)' | cmp -s - $@ || echo '$(LAYOUT_SETTINGS)' > $@
+
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
               NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
               REPAIR_OPTIONS="$(REPAIR_OPTIONS)" EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \
-              CTS_OPTIONS="$(CTS_OPTIONS)" LAYOUT_HOOKS=tools/hooks.tcl
+              CTS_OPTIONS="$(CTS_OPTIONS)" LAYOUT_HOOKS=tools/hooks.tcl \
+              $(LAYOUT_SETTINGS)
 
 # Run one stage in laypnr, log it and time it
 # $(1) stage, $(2) script, $(3) further settings
@@ -72,7 +83,7 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.stamp
 # Check the floorplan on the placement before repair
 check-floorplan: $(LAYOUT_DIR)/3_gplace.odb
 	@echo "check: floorplan and scan of $(LAYOUT_DIR)/3_gplace.def"
-	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT_DIR)/3_gplace.def \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT_DIR)/3_gplace.def SPARE_LIST=$(SPARE_LIST) FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|check|Error)' $(LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
 
@@ -106,20 +117,20 @@ final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 
 $(LAYOUT_DIR)/5_1_scan.stamp: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_COMMON) $(LAYOUT_FLOW)/scan_stitch.tcl \
-                               $(LAYOUT_FLOW)/spares.tcl spares/spares.txt FORCE
+                               $(LAYOUT_FLOW)/spares.tcl $(SPARE_LIST) FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_1_scan.odb: $(LAYOUT_DIR)/5_1_scan.stamp
 	$(call layout_stage,5_1_scan,scan_stitch)
 
-$(LAYOUT_DIR)/5_2_cts.stamp: $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/clock.tcl \
-                              trunk/core_clk.txt FORCE
+$(LAYOUT_DIR)/5_2_cts.stamp: $(LAYOUT_DIR)/5_1_scan.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/clock.tcl \
+                              $(TRUNK_LIST) FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_2_cts.odb: $(LAYOUT_DIR)/5_2_cts.stamp
 	$(call layout_stage,5_2_cts,clock)
 
-$(LAYOUT_DIR)/5_3_groute.stamp: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/route.tcl \
+$(LAYOUT_DIR)/5_3_groute.stamp: $(LAYOUT_DIR)/5_2_cts.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/route.tcl \
                                 tools/hooks.tcl FORCE
 	$(stamp)
 
@@ -131,7 +142,7 @@ ROUTE_REPAIR ?= 1
 $(LAYOUT_DIR)/5_3_groute.odb: $(LAYOUT_DIR)/5_3_groute.stamp
 	$(call layout_stage,5_3_groute,route,LAYOUT_STEP=global ROUTE_REPAIR=$(ROUTE_REPAIR))
 
-$(LAYOUT_DIR)/5_4_route.stamp: $(LAYOUT_DIR)/5_3_groute.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/route.tcl FORCE
+$(LAYOUT_DIR)/5_4_route.stamp: $(LAYOUT_DIR)/5_3_groute.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/route.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_4_route.odb: $(LAYOUT_DIR)/5_4_route.stamp
@@ -144,32 +155,32 @@ $(LAYOUT_DIR)/5_4_route.odb: $(LAYOUT_DIR)/5_4_route.stamp
 ECO_SETUP_OPTIONS := -skip_cell_moves -skip_pin_swap
 ECO_HOLD_OPTIONS  := -skip_cell_moves -hold_missed_only
 
-$(LAYOUT_DIR)/5_5_eco.stamp: $(LAYOUT_DIR)/5_4_route.odb $(LAYOUT_COMMON) constraints/func_scan.sdc constraints/shift.sdc $(LAYOUT_FLOW)/eco.tcl FORCE
+$(LAYOUT_DIR)/5_5_eco.stamp: $(LAYOUT_DIR)/5_4_route.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(SHIFT_SDC_ALL) $(LAYOUT_FLOW)/eco.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_5_eco.odb: $(LAYOUT_DIR)/5_5_eco.stamp
 	$(call layout_stage,5_5_eco,eco,ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)")
 
 # Leaf balance of the other trees, one tree a stage
-$(LAYOUT_DIR)/5_6_sdi.stamp: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/balance.tcl FORCE
+$(LAYOUT_DIR)/5_6_sdi.stamp: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/balance.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_6_sdi.odb: $(LAYOUT_DIR)/5_6_sdi.stamp
 	$(call layout_stage,5_6_sdi,balance,BALANCE_CLOCK=sdi_clk BALANCE_INPUT=5_5_eco BALANCE_OUTPUT=5_6_sdi)
 
-$(LAYOUT_DIR)/5_6_frl.stamp: $(LAYOUT_DIR)/5_6_sdi.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/balance.tcl FORCE
+$(LAYOUT_DIR)/5_6_frl.stamp: $(LAYOUT_DIR)/5_6_sdi.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/balance.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_6_frl.odb: $(LAYOUT_DIR)/5_6_frl.stamp
 	$(call layout_stage,5_6_frl,balance,BALANCE_CLOCK=frl_clk BALANCE_INPUT=5_6_sdi BALANCE_OUTPUT=5_6_frl)
 
-$(LAYOUT_DIR)/5_6_balance.stamp: $(LAYOUT_DIR)/5_6_frl.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/balance.tcl FORCE
+$(LAYOUT_DIR)/5_6_balance.stamp: $(LAYOUT_DIR)/5_6_frl.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/balance.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/5_6_balance.odb: $(LAYOUT_DIR)/5_6_balance.stamp
 	$(call layout_stage,5_6_balance,balance,BALANCE_CLOCK=ring_clk BALANCE_INPUT=5_6_frl BALANCE_OUTPUT=5_6_balance)
 
-$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_6_balance.odb $(LAYOUT_COMMON) constraints/func_scan.sdc $(LAYOUT_FLOW)/final.tcl FORCE
+$(LAYOUT_DIR)/6_final.stamp: $(LAYOUT_DIR)/5_6_balance.odb $(LAYOUT_COMMON) $(SCAN_SDC_ALL) $(LAYOUT_FLOW)/final.tcl FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.stamp

@@ -2,8 +2,8 @@
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC     := constraints/flow.sdc
-SYNTH_SDC_ALL := $(SYNTH_SDC) constraints/func.sdc constraints/ports.sdc
+SYNTH_SDC     := $(CONSTRAINTS_DIR)/flow.sdc
+SYNTH_SDC_ALL := $(sort $(SYNTH_SDC) $(CONSTRAINTS_DIR)/func.sdc constraints/flow.sdc constraints/func.sdc constraints/ports.sdc)
 
 # Flavours, the default first: it gives the flops and clock gates. With LVT
 # alone the estimate missed core_clk by 19 ps on the core reset's fan-out;

@@ -50,7 +50,8 @@ if {[info exists ::env(SYNTH_UNITS)]} {
     set_keep_hierarchy $units
 }
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A speed grade's constraints read the shared files in constraints/
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
 # Restate each reset port's bound without -ignore_clock_latency. With it,
 # gatesyn's estimate leaves the test-mode reset paths to the data pins only a
