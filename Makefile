@@ -24,6 +24,7 @@ CONSTRAINTS_DIR ?= constraints
 TRUNK_LIST      ?= trunk/core_clk.txt
 SPARE_LIST      ?= spares/spares.txt
 FLOORPLAN_DIE   ?=
+GRID_M8_PITCH   ?= 25.0
 SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
 CORE_PERIOD_PS  ?= 941.176
 
