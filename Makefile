@@ -326,9 +326,11 @@ $(CLOCK_PICTURE): $(LAYOUT_DIR)/6_final.def $(LAYOUT_FLOW)/clock_picture.py
 
 # The committed bump points must match the grid of the final layout
 power-sources-check: $(LAYOUT_DIR)/6_final.def
-	@python3 scripts/power_sources.py $< 2>/dev/null | diff signoff/$(TOP).power.toml - \
+	@python3 scripts/power_sources.py $< 2>/dev/null | grep -v '^#' | diff <(grep -v '^#' signoff/$(TOP).power.toml) - \
 	    && echo "power sources: signoff/$(TOP).power.toml matches $<" \
 	    || { echo "power sources: signoff/$(TOP).power.toml is stale, regenerate it"; exit 1; }
+
+power-sources-check: SHELL := /bin/bash
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/sim

@@ -5,14 +5,15 @@ import re
 import sys
 
 # Bump plan
-# Each rail has a bump row on every other M8 strap of its own (50 um apart),
-# and a bump every 50 um along a row on its own M9 strap. The rails' rows are
+# Each rail has a bump row every 50 um on an M8 strap of its own, the VDD
+# rows from 25 um up, and a bump every 50 um along a row on its own M9
+# strap. A grid with denser M8 straps keeps the same bumps. The rails' rows are
 # staggered. A bump feeds its strap at the M8 crossing and at two more points
 # across its 16 um pad. M9 is thin, so a bump off the crossing would add the
 # drop of several um of M9 to every path.
 PITCH_UM = 50.0
 PAD_UM = 16.0
-FIRST_ROW_INDEX = {"VDD": 1, "VSS": 0}
+FIRST_ROW_UM = {"VDD": 25.0, "VSS": 0.0}
 
 
 def read_straps(def_path):
@@ -48,7 +49,11 @@ def main():
     print("[power]")
     for net in ("VDD", "VSS"):
         points = []
-        for row in rows[net][FIRST_ROW_INDEX[net]::2]:
+        bump_rows = []
+        for y in rows[net]:
+            if y >= (bump_rows[-1] + PITCH_UM - 1.0 if bump_rows else FIRST_ROW_UM[net]):
+                bump_rows.append(y)
+        for row in bump_rows:
             column = straps[net][0]
             for x in straps[net]:
                 if x < column:
