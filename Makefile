@@ -24,7 +24,7 @@ CONSTRAINTS_DIR ?= constraints
 TRUNK_LIST      ?= trunk/core_clk.txt
 SPARE_LIST      ?= spares/spares.txt
 FLOORPLAN_DIE   ?=
-GRID_M8_PITCH   ?= 25.0
+GRID_M8_PAIRS   ?= 0
 SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
 CORE_PERIOD_PS  ?= 941.176
 

@@ -17,11 +17,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.2
 # The M8 and M9 straps take the layers' largest width, 2 um. At 1.6 um the
 # stack's centre, halfway between two VDD bump rows, read 2.13% of drop.
-# A grade that draws more current may halve the M8 pitch, which no signal
-# uses, to carry current from the east edge to the last bump column.
-set m8_pitch [expr {[info exists ::env(GRID_M8_PITCH)] && $::env(GRID_M8_PITCH) ne "" ? $::env(GRID_M8_PITCH) : 25.0}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch $m8_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch 25.0 -offset 6.0
+# A grade that draws more current may add M8 strap pairs halfway between
+# these, which no signal uses, to carry current from the east edge to the
+# last bump column. Their number keeps the last pair inside the core, so
+# that the M9 supply pins keep their length.
+set m8_pairs [expr {[info exists ::env(GRID_M8_PAIRS)] && $::env(GRID_M8_PAIRS) ne "" ? $::env(GRID_M8_PAIRS) : 0}]
+if {$m8_pairs > 0} {
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 25.0 -offset 18.5 -nets VDD -number_of_straps $m8_pairs
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 25.0 -offset 24.5 -nets VSS -number_of_straps $m8_pairs
+}
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

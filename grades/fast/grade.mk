@@ -11,9 +11,10 @@ CORE_PERIOD_PS  := 750
 # Die and core of release 1.3, which the grade replaces in the chip floorplan
 FLOORPLAN_DIE := 246.24 123.12
 
-# M8 straps at half the pitch, because the east edge read 2.11% of static
-# drop with the 25 um pitch and a halved M8 resistance 1.77% (run r32)
-GRID_M8_PITCH := 12.5
+# Four more M8 strap pairs, halfway between the others, because the east
+# edge read 2.11% of static drop and 1.77% with M8's resistance halved
+# (run r32)
+GRID_M8_PAIRS := 4
 
 # Lists derived from the grade's own placement
 TRUNK_LIST := trunk/fast/core_clk.txt
