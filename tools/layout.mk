@@ -26,7 +26,7 @@ CTS_OPTIONS     := -no_inverters
 
 # A speed grade's settings, rewritten only when one changes
 LAYOUT_SETTINGS := CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) TRUNK_LIST=$(TRUNK_LIST) SPARE_LIST=$(SPARE_LIST) \
-                   FLOORPLAN_DIE="$(FLOORPLAN_DIE)" GRID_M8_PITCH=$(GRID_M8_PITCH)
+                   FLOORPLAN_DIE="$(FLOORPLAN_DIE)" GRID_M8_PAIRS=$(GRID_M8_PAIRS)
 
 $(LAYOUT_DIR)/settings: FORCE
 	@mkdir -p $(dir $@)
@@ -204,7 +204,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/gds.py
 # $(1) folder of the final views, $(2) hand-off folder
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUN  = mkdir -p $(2)/logs; PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-               LAYOUT_DIR=$(1) HANDOFF_DIR=$(2)
+               LAYOUT_DIR=$(1) HANDOFF_DIR=$(2) $(LAYOUT_SETTINGS)
 
 define handoff_views
 	@for view in abstract ss tt ff; do \
