@@ -138,7 +138,8 @@ status-fix-signoff-run:
 FAST            := $(MAKE) --no-print-directory GRADE=fast
 FAST_CONFIG     := signoff/$(TOP)_fast.toml
 FAST_OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree slvt-share \
-                   hold-share latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window handoff-check
+                   hold-share latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window handoff-check \
+                   grade-abstract-check
 FAST_CHECK_LOGS := $(BUILD_ROOT)/fast/checks/own
 
 .PHONY: fast fast-signoff fast-signoff-run grade-design-check

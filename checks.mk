@@ -263,3 +263,23 @@ path-groups:
 	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(PATH_GROUPS_DEF) CHECK_SDC="$(PATH_GROUPS_SDC)" CHECK_SPEF=$(CHECK_SPEF) \
 	    openroad -threads 4 -no_init -no_splash -exit scripts/path_groups.tcl > $(CHECK_LOGS)/path_groups.log 2>&1; \
 	    status=$$?; grep '^path_groups' $(CHECK_LOGS)/path_groups.log; exit $$status
+
+# Abstract and pin files of a speed grade
+# A grade takes release 1.3's place in the chip floorplan, so its LEF and
+# pin files must equal release 1.3's. Its spare list is its own.
+GRADE_BASE_HANDOFF ?= $(FIX_HANDOFF)
+
+.PHONY: grade-abstract-check
+
+grade-abstract-check:
+	@status=0; \
+	for view in frl_bridge.lef pins_west.txt pins_east.txt pins_north.txt pins_south.txt; do \
+	    base=$(GRADE_BASE_HANDOFF)/$$view; mine=$(HANDOFF_DIR)/$$view; \
+	    if ! test -s $$base || ! test -s $$mine; then echo "abstract: $$view missing in $(GRADE_BASE_HANDOFF) or $(HANDOFF_DIR)"; status=1; \
+	    elif cmp -s $$base $$mine; then echo "abstract: $$view same"; \
+	    elif [ $$view = frl_bridge.lef ] && $(LEF_PINS_SORTED) $$base $$mine; then echo "abstract: $$view same, pins in another order"; \
+	    else echo "abstract: $$view differs"; diff $$base $$mine | head -6; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "grade-abstract-check: PASS, LEF and pin files as in $(GRADE_BASE_HANDOFF)"; \
+	else echo "grade-abstract-check: FAIL against $(GRADE_BASE_HANDOFF)"; fi; \
+	exit $$status
