@@ -8,10 +8,12 @@ plan, and the plan of release 1.2's core_clk tree was reviewed the same way
 (rows 20 to 24). Rows 25 and 26 are the two defects of release 1.2's RTL
 that release 1.3 fixes with spare cells, and rows 27 to 31 come from the
 review of that fix's plan. The fix is in ``plan.rst`` and
-``interface.rst``. The column "Covered by" names the testbench run
-(``+test=NAME``) or flow step for the row, and the last column gives its
-result on release run r30 of release 1.3 (``runs/r30-release.rst``), which
-signs off release 1.2's layout and the fix.
+``interface.rst``. Rows 32 to 36 come from the review of the 1.33 GHz
+grade's plan (``plan.rst``, Speed grade at 1.33 GHz). The column "Covered
+by" names the testbench run (``+test=NAME``) or flow step for the row, and
+the last column gives its result on release run r30 of release 1.3
+(``runs/r30-release.rst``), which signs off release 1.2's layout and the
+fix, or for rows 32 to 36 on the grade's runs r31 to r33.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +312,71 @@ signs off release 1.2's layout and the fix.
        the main one (``make ci-fix-function``).
      - CI
      - Passed (``runs/r30-release.rst``).
+   * - 32
+     - The bench took ``+period_ns`` as the core period only between 0.8
+       and 1.1 ns, so the 1.33 GHz grade's runs went on at 0.9412 ns and
+       ended BENCH PASS, and sign-off's bench and power checks of the grade
+       had no run at its clock. The check benches had a fixed 470.588 ps
+       half period.
+     - serious
+     - The core window takes 0.7 to 1.1 ns, one comparison changed and no
+       check (commit c694c11), before tb/ is locked. The check benches take
+       the period from the build (``CORE_PERIOD_PS``) and print it.
+     - sign-off bench and power of ``frl_bridge_fast``, ``make GRADE=fast
+       latency xcheck latency-routed xcheck-routed``
+     - All 12 runs pass at 0.75 ns, their logs give the core at 0.7500 ns
+       (``runs/r31-fast-bench.rst``); latency 9 cycles and line delay 0.78
+       cycles at 750 ps on RTL and routed netlist (r33).
+   * - 33
+     - The floorplan sized the die from the netlist's area at 52%, so a
+       grade with a row's worth more or less area moved the die, the bands
+       and every pin, and the frozen outline, pins and pin order failed.
+     - serious
+     - A grade gives its die (``FLOORPLAN_DIE``), the floorplan stops
+       outside 52 +- 0.5%, and the floorplan check holds the die as given.
+       Synthesis at 750 ps uses LVT and SLVT.
+     - ``make GRADE=fast check-floorplan``, sign-off frozen of
+       ``frl_bridge_fast`` (ports, pins, pin order, outline)
+     - 51.99%, 52.28% with the spares, in release 1.3's die; both checks
+       seen failing on a smaller die or another given die (r32); frozen
+       passed (r33).
+   * - 34
+     - The budget left out core_rst_n, which is bounded by one core period
+       and had needed 759 to 775 ps in release 1.0, so at 750 ps it would
+       be 9 to 25 ps short on a fan-out to every core register.
+     - serious
+     - The bound stays one period with its reason. The path is a group of
+       the trial's path table, and the plan builds the fan-out as a
+       planned buffer tree where it does not meet.
+     - ``make GRADE=fast path-groups``, sign-off slack
+     - +75 ps at placement and +107 ps routed with the buffering of
+       synthesis and repair, so the planned tree was not built yet (r32).
+   * - 35
+     - The power estimate left out the six ungated macro clocks (2.69 pJ a
+       cycle each, 21.5 mW at 1.33 GHz), which puts the grade near 56 to
+       58 mW and the static drop near 2%, with the M8 and M9 straps at
+       their widest.
+     - serious
+     - Power and drop are measured at the grade's first layout with the
+       workload at 750 ps; remedies keep the M9 supply pins and the bumps.
+     - sign-off power and ir of ``frl_bridge_fast``,
+       ``make GRADE=fast grade-abstract-check``
+     - 56.9 mW; 2.11% on VDD at the east edge with release 1.2's grid;
+       four M8 strap pairs added inside the core, M9 pins and bumps
+       unchanged (r32, r33).
+   * - 36
+     - One trunk list and one spare list served both layouts: regenerated
+       from the grade they would change release 1.2's tree and spares and
+       the hash that the status fix checks, and kept they fail the grade's
+       trunk and spare checks.
+     - serious
+     - The grade has its own lists from the same generators
+       (``trunk/fast/core_clk.txt``, ``spares/fast/spares.txt``), each with
+       its check; release 1.2's lists stay.
+     - ``make GRADE=fast trunk-check spares-check``, ``make trunk-check
+       spares-check``, release 1.2's DEF hash
+     - Both pairs match their generators; release 1.2's DEF and the fix's
+       rebuild to their hashes (r33).
 
 Mutant survivors
 ----------------

@@ -1130,6 +1130,202 @@ other net held, so only the M1, V1, M2, V2 and M3 masks differ from release
    colour and every other cell in grey (spares left tied in pink). Drawn by
    ``flow/frl_bridge/eco_picture.py`` (``make status-fix-picture``).
 
+Speed grade at 1.33 GHz
+-----------------------
+
+A second speed grade, ``frl_bridge_fast``, runs core_clk at 1.3333 GHz
+(750 ps, 22.5 ps of setup uncertainty) for a chip whose system PLL runs
+faster. It has release 1.3's function and takes release 1.3's place in the
+chip floorplan, so its die, core, signal pins, pin order, M9 supply pins,
+bump points and macro places are those of release 1.3. Every other target
+of this specification holds for it unchanged. The grade is work in
+progress: its first full pass gave SIGNOFF PASS with every own check (run
+r33), and its closing work and release follow.
+
+Because the raster sets the pixel rate, the faster clock gives the core
+more idle cycles and changes no data rate. Sizes counted in cycles stay as
+they are. The latency limit is still 10 core cycles, which is 7.5 ns, the
+FIFO depths and the pacing threshold keep their meaning, and the reset
+minimum lengths, counted in cycles of the slowest clock, do not change.
+
+Build
+~~~~~
+
+The grade is built by the same scripts as release 1.2's layout, with its
+settings as variables (``make GRADE=fast``, ``grades/fast/grade.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.2 and 1.3
+     - 1.33 GHz grade
+   * - RTL
+     - rtl/, with the status fix as a metal-only change
+     - the status fix's patched copy, synthesized whole
+   * - constraints
+     - ``constraints/``
+     - ``constraints/fast/``: core_clk 750 ps and 22.5 ps, then the shared files
+   * - die
+     - sized from the netlist at 52%
+     - 246.24 x 123.12 um as given, within 52 +- 0.5%
+   * - trunk and spare lists
+     - ``trunk/core_clk.txt``, ``spares/spares.txt``
+     - ``trunk/fast/core_clk.txt``, ``spares/fast/spares.txt``
+   * - M8 straps
+     - 25 um pitch
+     - four VDD and four VSS straps more, halfway between
+   * - build folder, sign-off
+     - ``build/``, ``signoff/frl_bridge.toml``
+     - ``build/fast/``, ``signoff/frl_bridge_fast.toml``
+
+The constraints differ only in core_clk's period and uncertainty and in the
+bounds that take core_clk's period: the cross-clock ``set_max_delay`` bounds
+into and out of core_clk, the func-mode scan links and scan ports, and the
+core_rst_n bound, all 750 ps. The reset bound stays one period, because the
+crossing's reason rests on it. The shift mode and the other clocks are
+unchanged. The sign-off configuration holds ports, pins, pin order and
+outline frozen against release 1.3's final DEF, and the grade's LEF and pin
+files must equal release 1.3's (``make GRADE=fast grade-abstract-check``).
+
+Area in the fixed die
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is 241.92 x 118.80 um, 28,740 um2, and the macros take 8,730 um2.
+The starting utilization counts the netlist with its scan flops, and must
+stay within 52 +- 0.5% with and without the spare cells. The upper bound,
+52.5%, allows 6,358 um2 of standard cells with the spares. Release 1.2 used
+6,284 um2 (52.24%), which left 75 um2, 1.2% of its cell area. The grade
+needs 6,213 um2 of cells and 83 um2 of spares, 52.28%, and leaves 63 um2
+(r32). Synthesis at 750 ps with LVT and SLVT gave 0.25% more cell area than
+release 1.2's at 941 ps, with 2.7% SLVT.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 750 ps the usable period is 727.5 ps. Scaled from release 1.2's paths,
+three groups looked short: the packer's block start to the scramblers
+(18.3 ps), the pacing decision (10.6 ps) and the core_rst_n fan-out to the
+macro and deskew address inputs (9 to 25 ps, against its one-period bound).
+The trial times each planned group at SS with 5% OCV (``make GRADE=fast
+path-groups``). All met at placement, because synthesis at 750 ps maps
+these cones shallower at the same area: the block start path takes about
+640 ps of logic and wire where release 1.2's took about 750.
+
+.. list-table:: Worst slack by group, ps at SS (r32, r33)
+   :header-rows: 1
+
+   * - Group
+     - Placed, ideal clocks
+     - Routed
+     - Release 1.2 routed (941 ps)
+   * - packer block start to scrambler
+     - 95.0
+     - 85.7
+     - 161.1
+   * - pacing decision
+     - 115.4
+     - 95.3
+     - 166.2
+   * - core_rst_n fan-out
+     - 75.1
+     - 107.2
+     - 174.5
+   * - macro write
+     - 104.3
+     - 129.3
+     - 303.1
+   * - macro read
+     - 359.5
+     - 342.2
+     - 534.7
+   * - crossings bounded by core_clk's period
+     - 349.6
+     - 369.6
+     - 580.9
+   * - scan links between domains
+     - 585.5
+     - 626.7
+     - 815.3
+   * - every core_clk path
+     - 69.6
+     - 78.8
+     - 161.1
+
+The plan builds the core reset fan-out as a planned buffer tree from the
+test-mode bypass if it does not meet. It meets with the buffering that
+synthesis and repair give it, so that tree is not built yet. The pacing
+decision and the parity feedback stay single-cycle loops, and no RTL was
+changed.
+
+Hold, clock trees and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade derives its core_clk trunk and spare groups from its own
+placement with the generators of release 1.2 (nine register taps, since no
+register of the grade lies nearest the west seed; 38 spare groups of 23
+cells). Release 1.2's lists stay, since release 1.2's final DEF, the base of
+the status fix, is rebuilt from them byte for byte.
+
+Release 1.2 uses 49.6 mW at the workload. Clock energy scales with the
+frequency, above all the six ungated macro clocks (2.69 pJ a cycle each,
+17.2 mW at 1.0625 GHz and 21.5 mW at 1.33 GHz), and data power follows the
+pixel rate, so the grade was expected at 56 to 58 mW. It uses 56.9 mW
+(sign-off power, estimate with the macros' typical-only views). With
+release 1.2's grid the static drop on VDD was 2.11%, worst at the east edge,
+31 um from the last column of VDD bumps, where the lane FIFOs and egress
+draw their current across M6 and M8 to that column. The drop analysis with
+one layer's sheet resistance halved gave 1.77% for M8, 1.89% for M6 and
+1.95% for M7. No signal uses M8, so the grade adds four VDD and four VSS M8
+straps halfway between the others, inside the core, which keeps the M9
+supply pins and the bumps.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+.. list-table:: The grade's figures (r33)
+   :header-rows: 1
+
+   * - Target
+     - Grade
+     - Release 1.3
+   * - setup at SS
+     - +83.3 ps (core_clk, 750 ps)
+     - +167.1 ps
+   * - hold at SS, TT and FF
+     - +7.5 ps (FF, func), +8.1 ps (FF, shift)
+     - +7.2 ps (FF)
+   * - hold buffers
+     - 5.00% (4,121 buffers, 348.8 um2)
+     - 4.32%
+   * - SLVT
+     - 0.36%
+     - 0.27%
+   * - core_clk skew and insertion at SS
+     - 48.7 and 289.1 ps
+     - 42.6 and 288.2 ps
+   * - skew, other domains at SS (sdi, frl, ring)
+     - 10.7, 3.0, 3.3 ps
+     - 8.2, 1.8, 3.0 ps
+   * - shift clock window
+     - 45 ps
+     - 52 ps
+   * - static drop, VDD
+     - 1.65% (VSS 1.45%), estimate
+     - 1.74%
+   * - power at the workload
+     - 56.9 mW, estimate
+     - 49.6 mW
+   * - read to lane FIFO write
+     - 9 cycles (6.75 ns), RTL and routed
+     - 9 cycles
+   * - SDI-to-FRL delay spread
+     - 0.78 frl_clk cycles
+     - 0.83
+   * - placed cells
+     - 43,390
+     - 43,126
+
 Budgets
 -------
 

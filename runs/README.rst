@@ -363,8 +363,41 @@ file.
      - 43,126
      - 6,899.6
      - ``r30-release.rst``
+   * - r31
+     - a8c8c82
+     - 1.33 GHz grade: bench at 0.75 ns, check benches at 750 ps on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r31-fast-bench.rst``
+   * - r32
+     - 23d4e5d
+     - 1.33 GHz grade: synthesis, placement, first route with release 1.2's grid, power and drop
+     - 80.2 (flow)
+     - 0
+     - 8.1 (FF)
+     - 0
+     - 0 (router)
+     - 43,390
+     - 6,976.7
+     - ``r32-fast-trial.rst``
+   * - r33
+     - 23d4e5d
+     - whole sign-off of release 1.2's layout, the fix and the 1.33 GHz grade, SIGNOFF PASS for all three, grade ``--record``
+     - 83.3 (sign-off, grade at 750 ps)
+     - 0
+     - 7.5 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 43,390
+     - 6,977.0
+     - ``r33-fast-first-pass.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded for the 1.33 GHz grade in r33, for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------

@@ -37,6 +37,25 @@ from a final DEF with release 1.2's hash (`eco/status_fix/base.sha256`).
 `build/release-<n>/`, checked against the hash of the DEF taken at its
 release.
 
+**The 1.33 GHz grade** (`frl_bridge_fast`) is work in progress. It is
+release 1.3's function with core_clk at 750 ps, synthesized and laid out
+anew by the same scripts (`make GRADE=fast`) for release 1.3's place in the
+chip floorplan: the same die, pins, pin order, M9 supply pins, bump points
+and macro places. Its first full pass, `make signoff` on commit 23d4e5d
+(run r33), gave SIGNOFF PASS for the grade (29 checks, its record row
+written by that run) beside SIGNOFF PASS for release 1.2's layout and for
+the fix, and every own check passed on all three
+([runs/r33-fast-first-pass.rst](runs/r33-fast-first-pass.rst)). Closed so
+far: the bench and the check benches at 750 ps, the grade's floorplan in
+release 1.3's die (51.99%, 52.28% with its spares), its own trunk and spare
+lists, the path groups of the plan (all met at placement, r32), power
+(56.9 mW) and the static drop (1.65% on VDD after four M8 strap pairs were
+added, 2.11% before). Open: the closing work and the release once the bench
+is locked, and the planned buffer tree of the core reset fan-out, which was
+not built because the fan-out meets its 750 ps bound by 107 ps with
+repair's buffers. Release 1.3 stays the released design. The grade's
+figures are in [doc/plan.rst](doc/plan.rst) (Speed grade at 1.33 GHz).
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and
 pin orders are in [doc/interface.rst](doc/interface.rst), the review of the
 plan and the analysis of the surviving mutants are in
@@ -253,12 +272,16 @@ layout, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants (of release 1.2's sources and of the fix's patched ones), synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check, early sign-off |
+| `make ci` | the test command: bench, coverage, mutants (of release 1.2's sources, of the fix's patched ones, and of those at the 1.33 GHz grade's clock), synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check and early sign-off, for release 1.2 and for the grade |
 | `make bench` | every testbench run, with its time |
 | `make synth`, `make place`, `make gds` | the flow up to that stage, the ECO stage included; each stage reruns only when its inputs change |
 | `make synth-units` | the cell count by unit |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, constraints per mode and pin orders in `build/handoff/` |
-| `make signoff` | everything from the sources to GDS, the fix included, the hand-off views, the sign-off command on release 1.2's layout and on the fix, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | everything from the sources to GDS, the fix and the 1.33 GHz grade included, the hand-off views, the sign-off command on release 1.2's layout, on the fix and on the grade, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`; `FAST_SIGNOFF_FLAGS` for the grade's run) |
+| `make GRADE=fast TARGET` | any synthesis, layout or check target above for the 1.33 GHz grade, in `build/fast/` with the settings of `grades/fast/grade.mk` |
+| `make fast`, `make fast-signoff` | the grade's layout and hand-off views; with its sign-off run and own checks |
+| `make GRADE=fast path-groups` | the worst path of each planned path group at SS (`PATH_GROUPS_DEF` and `CHECK_SPEF` for a routed layout) |
+| `make GRADE=fast grade-abstract-check` | the grade's LEF and pin files against release 1.3's |
 | `make latency`, `make xcheck`, `make scan-shift` | the project's own simulations |
 | `make shift-clock-window`, `make handoff-check` | the shift clock balance and the hand-off views, timed as a chip would |
 | `make pins`, `make pins-check` | write or check the pin lists |
