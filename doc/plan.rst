@@ -1181,8 +1181,9 @@ settings as variables (``make GRADE=fast``, ``grades/fast/grade.mk``):
 
 The constraints differ only in core_clk's period and uncertainty and in the
 bounds that take core_clk's period: the cross-clock ``set_max_delay`` bounds
-into and out of core_clk, the func-mode scan links and scan ports, and the
-core_rst_n bound, all 750 ps. The reset bound stays one period, because the
+into and out of core_clk, the func-mode bounds of the scan links into the
+core and into egress and of the scan ports, and the core_rst_n bound, all
+750 ps. The reset bound stays one period, because the
 crossing's reason rests on it. The shift mode and the other clocks are
 unchanged. The sign-off configuration holds ports, pins, pin order and
 outline frozen against release 1.3's final DEF, and the grade's LEF and pin

@@ -137,8 +137,10 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on a clean clone of 23d4e5d, with an empty HOME: ``ci: 10
-passed, 0 failed`` in 16 min 7 s, within the 20-minute aim. It ran while the
-grade's third layout was being built on four other threads. It adds the
+passed, 0 failed`` in 16 min 7 s, while the grade's third layout was being
+built on four other threads, and on a clean clone of 44186ec, which adds
+only records and documents, in 16 min 4 s with nothing else running. Both
+are within the 20-minute aim. CI adds the
 grade's lock, design, bench at 0.75 ns, coverage and mutants, its synthesis
 at 750 ps with the equivalence proof, its placement with the floorplan check
 and the proof of the placed netlist, and its early sign-off, to release
