@@ -346,11 +346,12 @@ fix, or for rows 32 to 36 on the grade's runs r31 to r33.
        be 9 to 25 ps short on a fan-out to every core register.
      - serious
      - The bound stays one period with its reason. The path is a group of
-       the trial's path table, and the plan builds the fan-out as a
-       planned buffer tree where it does not meet.
+       the trial's path table, and the fan-out is to be a planned buffer
+       tree from the test-mode bypass.
      - ``make GRADE=fast path-groups``, sign-off slack
      - +75 ps at placement and +107 ps routed with the buffering of
-       synthesis and repair, so the planned tree was not built yet (r32).
+       synthesis and repair; sign-off slack passed (r32, r33). The planned
+       tree is not built yet and stays open for the grade's closing.
    * - 35
      - The power estimate left out the six ungated macro clocks (2.69 pJ a
        cycle each, 21.5 mW at 1.33 GHz), which puts the grade near 56 to
