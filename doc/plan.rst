@@ -1253,9 +1253,10 @@ these cones shallower at the same area: the block start path takes about
      - 78.8
      - 161.1
 
-The plan builds the core reset fan-out as a planned buffer tree from the
-test-mode bypass if it does not meet. It meets with the buffering that
-synthesis and repair give it, so that tree is not built yet. The pacing
+The core reset fan-out is to be a planned buffer tree from the test-mode
+bypass. This pass leaves it to the buffering of synthesis and repair, which
+meets the bound by 107 ps routed, and the planned tree is open for the
+closing work. The pacing
 decision and the parity feedback stay single-cycle loops, and no RTL was
 changed.
 
