@@ -101,3 +101,17 @@ scan-shift: SHELL := /bin/bash
 FIX_CHECK_TARGETS += scan-shift xcheck-routed latency-routed
 FIX_CHECK_VARS    += ROUTED_NETLIST=$(FIX_VIEWS).v CHECK_DIR=$(FIX_CHECK_DIR)
 FIX_OLD_FILES     += $(SCAN_CHAINS)
+
+# Plain global route of a stage, to compare placements
+# The router's own lines give the overflow, the tightest area and the wire
+# length.
+ROUTE_ESTIMATE_DB ?= $(LAYOUT_DIR)/5_3_groute.odb
+
+.PHONY: route-estimate
+
+route-estimate:
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "check: plain global route of $(ROUTE_ESTIMATE_DB)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_ESTIMATE_DB=$(ROUTE_ESTIMATE_DB) laypnr -threads 2 -exit scripts/route_estimate.tcl \
+	    > $(CHECK_DIR)/logs/route_estimate.log 2>&1 || { tail -5 $(CHECK_DIR)/logs/route_estimate.log; exit 1; }
+	@grep -E 'GRT-9038|GRT-9011|GRT-0018|^route_estimate' $(CHECK_DIR)/logs/route_estimate.log
