@@ -28,6 +28,10 @@ GRID_M8_PAIRS   ?= 0
 SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
 CORE_PERIOD_PS  ?= 941.176
 
+# INGRESS_BAND=1 holds each link's ingress FIFO to the west band during
+# global placement. It is the placement trial of r34, and no grade sets it.
+INGRESS_BAND    ?= 0
+
 .PHONY: all synth floorplan place route final signoff ci clean
 all: place
 

@@ -206,5 +206,121 @@ if {[llength $unlisted] > 0} {
 # Swap in scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# Hold each link's ingress FIFO to its part of the west band
+# The 1.33 GHz grade sets INGRESS_BAND, because at 750 ps the placer draws
+# the ingress FIFOs out of the band towards deskew. The band is split into
+# four strips, link 0 north to link 3 south, in the order of the SDI pins.
+# The groups are made after the swap, which replaces the flops.
+proc ingress_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return "PORT"
+}
+
+if {[info exists ::env(INGRESS_BAND)] && $::env(INGRESS_BAND) eq "1"} {
+
+  # Take each link's registers by name
+  set link_of [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_ingress\[([0-3])\]\.u_ingress\.} [string map {\\ ""} [$inst getName]] -> link]} {
+      dict set link_of $inst $link
+    }
+  }
+
+  # Add the logic between them
+  # Synthesis keeps no names for gates, so a gate joins a link when every
+  # gate or register that drives it belongs to that link, or when every
+  # pin that it drives does. The first takes the read multiplexers and the
+  # second the next-state logic of the storage and the pointers, whose
+  # inputs also come from the reset and from deskew. Tie cells count for
+  # neither.
+  set joined 1
+  set rounds 0
+  while {$joined > 0} {
+    set joined 0
+    incr rounds
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $link_of $inst] || [$master isBlock] || [$master getType] eq "CORE_WELLTAP"
+          || [string match TIE* [$master getName]] || [is_flop [$master getName]] || [is_scan_flop [$master getName]]} {
+        continue
+      }
+      set sources {}
+      set sinks {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set driver [ingress_driver $iterm]
+          if {$driver eq "" || ($driver ne "PORT" && [string match TIE* [[$driver getMaster] getName]])} {
+            continue
+          }
+          lappend sources [expr {$driver ne "PORT" && [dict exists $link_of $driver] ? [dict get $link_of $driver] : "-"}]
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} {
+              set sink [$load getInst]
+              lappend sinks [expr {[dict exists $link_of $sink] ? [dict get $link_of $sink] : "-"}]
+            }
+          }
+          if {[llength [[$iterm getNet] getBTerms]] > 0} {
+            lappend sinks "-"
+          }
+        }
+      }
+      foreach side [list $sources $sinks] {
+        set links [lsort -unique $side]
+        if {[llength $links] == 1 && $links ne "-"} {
+          dict set link_of $inst $links
+          incr joined
+          break
+        }
+      }
+    }
+  }
+
+  # Make one region and group a link
+  set band_right [snap [band 35] 0.054]
+  set strip_height [snap [expr {$core_height / 4}] 0.27]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set link 0} {$link < 4} {incr link} {
+    set strip_top [expr {$core_top - $link * $strip_height}]
+    set strip_bottom [expr {$link == 3 ? $core_bottom : $strip_top - $strip_height}]
+    set region [odb::dbRegion_create $block ingress$link]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+      [expr {round($band_right * $dbu)}] [expr {round($strip_top * $dbu)}]
+    set group [odb::dbGroup_create $region ingress$link]
+    set registers 0
+    set gates 0
+    set area 0.0
+    dict for {inst member} $link_of {
+      if {$member != $link} {
+        continue
+      }
+      $group addInst $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      if {[is_scan_flop [$master getName]] || [is_flop [$master getName]]} {
+        incr registers
+      } else {
+        incr gates
+      }
+    }
+    if {$registers == 0} {
+      error "no register of link $link's ingress found for its band"
+    }
+    set strip_area [expr {($band_right - $core_left) * ($strip_top - $strip_bottom)}]
+    puts [format "ingress band: link %d, %d registers and %d gates, %.1f um2 in %.1f um2 (x %.2f to %.2f, y %.2f to %.2f um)" \
+      $link $registers $gates $area $strip_area $core_left $band_right $strip_bottom $strip_top]
+  }
+  puts "ingress band: gates joined in $rounds rounds"
+}
+
 write_stage 1_floorplan
 report_stage 1_floorplan

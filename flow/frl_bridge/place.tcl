@@ -4,6 +4,20 @@ set ::env(STAGE_INPUT) 3_gplace
 source [file join [file dirname [info script]] setup.tcl]
 estimate_parasitics -placement
 
+# Release the ingress regions
+# They hold each link's FIFO in the west band during global placement only.
+# Legalization would keep every cell outside a group out of its region, so
+# that the port, hold and clock buffers of the FIFOs could not be placed
+# among them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  puts "place: released group [$group getName], [llength [$group getInsts]] cells"
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Buffer the ports and split the tie cells
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
