@@ -283,3 +283,33 @@ grade-abstract-check:
 	if [ $$status = 0 ]; then echo "grade-abstract-check: PASS, LEF and pin files as in $(GRADE_BASE_HANDOFF)"; \
 	else echo "grade-abstract-check: FAIL against $(GRADE_BASE_HANDOFF)"; fi; \
 	exit $$status
+
+# Core reset fan-out
+# The port's path through the test-mode bypass against its one-period bound
+# at SS, with the flow's free test inputs; the synchronizer's path through
+# the tree in func mode at SS and FF, with the arrival spread at the tree's
+# leaves; and the port's paths in shift mode at FF. Each in its own session.
+RESET_FANOUT_OUT := $(BUILD)/checks/reset_fanout
+RESET_FANOUT_SDC  = bound:$(CONSTRAINTS_DIR)/func.sdc,$(CONSTRAINTS_DIR)/func_scan.sdc \
+                    func:$(CONSTRAINTS_DIR)/func.sdc,$(CONSTRAINTS_DIR)/func_scan.sdc \
+                    shift:$(CONSTRAINTS_DIR)/shift.sdc
+RESET_FANOUT_RUNS := bound-ss func-ss func-tt func-ff shift-ss shift-ff
+
+.PHONY: reset-fanout
+
+reset-fanout:
+	@mkdir -p $(RESET_FANOUT_OUT)
+	@echo "check: core reset fan-out of $(CHECK_DEF)"
+	@status=0; \
+	for run in $(RESET_FANOUT_RUNS); do \
+	    mode=$${run%-*}; corner=$${run#*-}; \
+	    sdc=$$(for entry in $(RESET_FANOUT_SDC); do [ $${entry%%:*} = $$mode ] && echo $${entry#*:} | tr , ' '; done); \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC="$$sdc" \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner openroad -threads 2 -no_init -no_splash -exit scripts/reset_fanout.tcl \
+	        > $(RESET_FANOUT_OUT)/$$run.log 2>&1 || status=1; \
+	    grep '^reset_fanout' $(RESET_FANOUT_OUT)/$$run.log | grep -v -e ' tree of ' -e ' macros reached' -e 'bypass mux' \
+	        || { tail -5 $(RESET_FANOUT_OUT)/$$run.log; status=1; }; \
+	done; \
+	grep -h -m1 -e ' tree of ' $(RESET_FANOUT_OUT)/func-ss.log; grep -h -m1 -e ' macros reached' $(RESET_FANOUT_OUT)/func-ss.log; \
+	if [ $$status = 0 ]; then echo "reset-fanout: PASS, every slack met"; else echo "reset-fanout: FAIL"; fi; \
+	exit $$status
