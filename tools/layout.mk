@@ -83,7 +83,7 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.stamp
 # Check the floorplan on the placement before repair
 check-floorplan: $(LAYOUT_DIR)/3_gplace.odb
 	@echo "check: floorplan and scan of $(LAYOUT_DIR)/3_gplace.def"
-	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT_DIR)/3_gplace.def SPARE_LIST=$(SPARE_LIST) FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(LAYOUT_DIR)/3_gplace.def SPARE_LIST=$(SPARE_LIST) FLOORPLAN_DIE="$(FLOORPLAN_DIE)" INGRESS_BAND=$(INGRESS_BAND) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|check|Error)' $(LAYOUT_DIR)/logs/check_floorplan.log; exit $$status
 
@@ -204,7 +204,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_FLOW)/gds.py
 # $(1) folder of the final views, $(2) hand-off folder
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUN  = mkdir -p $(2)/logs; PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-               LAYOUT_DIR=$(1) HANDOFF_DIR=$(2) $(LAYOUT_SETTINGS)
+               LAYOUT_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_NAME=$(HANDOFF_NAME) $(LAYOUT_SETTINGS)
 
 define handoff_views
 	@for view in abstract ss tt ff; do \
@@ -218,9 +218,9 @@ define handoff_views
 	        > $(2)/logs/$$mode.log 2>&1 || { tail -20 $(2)/logs/$$mode.log; exit 1; }; \
 	    tail -1 $(2)/logs/$$mode.log; \
 	done
-	@cp $(1)/6_final.gds $(2)/frl_bridge.gds
-	@cp $(1)/6_final.v $(2)/frl_bridge.v
-	@cp $(1)/6_final.spef $(2)/frl_bridge.spef
+	@cp $(1)/6_final.gds $(2)/$(HANDOFF_NAME).gds
+	@cp $(1)/6_final.v $(2)/$(HANDOFF_NAME).v
+	@cp $(1)/6_final.spef $(2)/$(HANDOFF_NAME).spef
 	@ls $(2)
 endef
 
