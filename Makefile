@@ -26,6 +26,7 @@ SPARE_LIST      ?= spares/spares.txt
 FLOORPLAN_DIE   ?=
 GRID_M8_PAIRS   ?= 0
 SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
+HANDOFF_NAME    ?= $(TOP)
 CORE_PERIOD_PS  ?= 941.176
 
 # INGRESS_BAND=1 holds each link's ingress FIFO to the west band during

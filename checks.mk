@@ -147,7 +147,7 @@ shift-clock-window shift-clock-window-ff shift-clock-window-ss: SHELL := /bin/ba
 SIGNOFF_DIR          ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_DEF          ?= $(LAYOUT_DIR)/6_final.def
 HANDOFF_CHECK_OUT    ?= $(BUILD)/checks/handoff
-HANDOFF_CHECK_TIMER  := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_SIGNOFF=$(SIGNOFF_DIR) \
+HANDOFF_CHECK_TIMER  := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_HANDOFF=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) CHECK_SIGNOFF=$(SIGNOFF_DIR) \
                         CHECK_DEF=$(HANDOFF_DEF) CHECK_WORK=$(HANDOFF_CHECK_OUT) sta -threads 4 -no_init -no_splash -exit
 HANDOFF_CHECKS       := $(foreach mode,func shift,$(foreach corner,ss tt ff,handoff-check-$(mode)-$(corner)))
 
@@ -274,7 +274,7 @@ GRADE_BASE_HANDOFF ?= $(FIX_HANDOFF)
 grade-abstract-check:
 	@status=0; \
 	for view in frl_bridge.lef pins_west.txt pins_east.txt pins_north.txt pins_south.txt; do \
-	    base=$(GRADE_BASE_HANDOFF)/$$view; mine=$(HANDOFF_DIR)/$$view; \
+	    base=$(GRADE_BASE_HANDOFF)/$$view; mine=$(HANDOFF_DIR)/$$(echo $$view | sed "s/^frl_bridge/$(HANDOFF_NAME)/"); \
 	    if ! test -s $$base || ! test -s $$mine; then echo "abstract: $$view missing in $(GRADE_BASE_HANDOFF) or $(HANDOFF_DIR)"; status=1; \
 	    elif cmp -s $$base $$mine; then echo "abstract: $$view same"; \
 	    elif [ $$view = frl_bridge.lef ] && $(LEF_PINS_SORTED) $$base $$mine; then echo "abstract: $$view same, pins in another order"; \

@@ -35,12 +35,13 @@ if {$mode ni {func shift} || $corner ni {ss tt ff}} {
   fail "unknown mode $mode or corner $corner"
 }
 set handoff $::env(CHECK_HANDOFF)
+set handoff_name [expr {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne "" ? $::env(HANDOFF_NAME) : "frl_bridge"}]
 puts "handoff_check: $mode mode at $corner_name, views in $handoff"
 
 # Find every view
-set views {frl_bridge.gds frl_bridge.lef frl_bridge_ss.lib frl_bridge_tt.lib frl_bridge_ff.lib
-           frl_bridge.v frl_bridge.spef frl_bridge_func.sdc frl_bridge_shift.sdc
-           pins_west.txt pins_east.txt pins_north.txt pins_south.txt frl_bridge_spares.txt}
+set views [list $handoff_name.gds $handoff_name.lef ${handoff_name}_ss.lib ${handoff_name}_tt.lib ${handoff_name}_ff.lib \
+           $handoff_name.v $handoff_name.spef ${handoff_name}_func.sdc ${handoff_name}_shift.sdc \
+           pins_west.txt pins_east.txt pins_north.txt pins_south.txt ${handoff_name}_spares.txt]
 foreach view $views {
   set path [file join $handoff $view]
   if {![file exists $path] || [file size $path] == 0} {
@@ -49,12 +50,12 @@ foreach view $views {
 }
 
 # Check the GDS ends with its library
-set file [open [file join $handoff frl_bridge.gds] rb]
+set file [open [file join $handoff $handoff_name.gds] rb]
 seek $file -4 end
 binary scan [read $file 4] H8 last_record
 close $file
 if {$last_record ne "00040400"} {
-  fail "frl_bridge.gds does not end with its ENDLIB record"
+  fail "$handoff_name.gds does not end with its ENDLIB record"
 }
 
 # Read the sign-off figures of the same layout
@@ -68,7 +69,7 @@ if {![file exists $report_path]} {
 set file [open $report_path]
 set report [read $file]
 close $file
-set gds_hash [lindex [exec sha256sum [file join $handoff frl_bridge.gds]] 0]
+set gds_hash [lindex [exec sha256sum [file join $handoff $handoff_name.gds]] 0]
 if {[regexp {"[^"]*\.gds": "([0-9a-f]+)"} $report -> signed_hash]} {
   if {$signed_hash ne $gds_hash} {
     fail "$report_path judged another GDS than the hand-off one"
@@ -126,13 +127,13 @@ rename kit_read_liberty read_liberty
 
 # Read the netlist, parasitics and constraints
 quiet_step "netlist" {
-  read_verilog [file join $handoff frl_bridge.v]
+  read_verilog [file join $handoff $handoff_name.v]
   link_design frl_bridge
 }
 set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
 puts "handoff_check: [llength [get_cells *]] instances, [llength $ports] ports"
-quiet_step "parasitics" {read_spef [file join $handoff frl_bridge.spef]}
-quiet_step "constraints" {read_sdc [file join $handoff frl_bridge_$mode.sdc]}
+quiet_step "parasitics" {read_spef [file join $handoff $handoff_name.spef]}
+quiet_step "constraints" {read_sdc [file join $handoff ${handoff_name}_$mode.sdc]}
 
 # Time as sign-off does, with on-chip variation and the recovery, removal
 # and clock gate checks
@@ -141,7 +142,7 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # Check every exception keeps its reason
-set file [open [file join $handoff frl_bridge_$mode.sdc]]
+set file [open [file join $handoff ${handoff_name}_$mode.sdc]]
 set commands [split [string map [list "\\\n" " "] [read $file]] "\n"]
 close $file
 set exceptions [lsearch -all -inline -regexp $commands {^set_(false_path|max_delay|min_delay|multicycle_path) }]
@@ -150,10 +151,10 @@ set exceptions [llength $exceptions]
 set reasons [llength $reasons]
 puts "handoff_check: $exceptions exceptions, $reasons with reasons"
 if {$exceptions == 0} {
-  fail "frl_bridge_$mode.sdc holds no exceptions"
+  fail "${handoff_name}_$mode.sdc holds no exceptions"
 }
 if {$reasons != $exceptions} {
-  fail "[expr {$exceptions - $reasons}] exceptions of frl_bridge_$mode.sdc have no reason"
+  fail "[expr {$exceptions - $reasons}] exceptions of ${handoff_name}_$mode.sdc have no reason"
 }
 
 # Check every net with a load is annotated
@@ -228,7 +229,7 @@ puts "handoff_check: every endpoint constrained, $max_delay_only by a max delay 
 
 # Compare the ports of the other views
 set lef_ports {}
-set file [open [file join $handoff frl_bridge.lef]]
+set file [open [file join $handoff $handoff_name.lef]]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> name] && $name ni {VDD VSS}} {
     lappend lef_ports $name
@@ -245,15 +246,15 @@ foreach edge {west east north south} {
   }
   close $file
 }
-quiet_step "timing model" {read_liberty [file join $handoff frl_bridge_$corner.lib]}
-set model_names [lmap pin [get_lib_pins frl_bridge_$corner/frl_bridge/*] {get_name $pin}]
+quiet_step "timing model" {read_liberty [file join $handoff ${handoff_name}_$corner.lib]}
+set model_names [lmap pin [get_lib_pins ${handoff_name}_$corner/frl_bridge/*] {get_name $pin}]
 set model_ports {}
 foreach name $model_names {
   if {"$name\[0\]" ni $model_names && $name ni {VDD VSS}} {
     lappend model_ports $name
   }
 }
-foreach {view found} [list frl_bridge.lef $lef_ports "pin files" $pin_file_ports frl_bridge_$corner.lib $model_ports] {
+foreach {view found} [list $handoff_name.lef $lef_ports "pin files" $pin_file_ports ${handoff_name}_$corner.lib $model_ports] {
   if {[lsort $found] ne $ports} {
     fail "$view has [llength $found] ports, the netlist [llength $ports], or their names differ"
   }
@@ -262,7 +263,7 @@ puts "handoff_check: LEF, pin files and timing model carry the netlist's [llengt
 
 # Find every listed spare in the netlist
 set spare_count 0
-set file [open [file join $handoff frl_bridge_spares.txt]]
+set file [open [file join $handoff ${handoff_name}_spares.txt]]
 foreach line [split [read $file] "\n"] {
   if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
     continue
@@ -276,7 +277,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {$spare_count == 0} {
-  fail "frl_bridge_spares.txt lists no spare"
+  fail "${handoff_name}_spares.txt lists no spare"
 }
 puts "handoff_check: the netlist holds the $spare_count listed spares"
 

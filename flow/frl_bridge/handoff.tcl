@@ -5,10 +5,15 @@ set_thread_count $::env(THREADS)
 set out $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 
+# Name the files after the grade
+# The cell is frl_bridge in every grade, so that one grade replaces another
+# in the chip. Only the file and library names differ.
+set handoff_name [expr {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne "" ? $::env(HANDOFF_NAME) : "frl_bridge"}]
+
 # Abstract and pin orders
 if {$view eq "abstract"} {
   read_db [file join $::env(LAYOUT_DIR) 6_final.odb]
-  write_abstract_lef -bloat_occupied_layers [file join $out frl_bridge.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $out $handoff_name.lef]
 
   # List each edge's pins as placed, in the format of pins/
   # The lists go to the PHY and receiver designers, so a pin that moved since
@@ -100,12 +105,12 @@ if {$view eq "abstract"} {
   if {$placed ne $written} {
     error "the [llength $placed] placed spares differ from the [llength $written] in $spare_list"
   }
-  set file [open [file join $out frl_bridge_spares.txt] w]
+  set file [open [file join $out ${handoff_name}_spares.txt] w]
   puts $file "# frl_bridge spare cells as placed in 6_final.odb, inputs tied within each group, outputs open"
   puts $file "# name master x_um y_um orientation (DEF)"
   puts $file [join $placed \n]
   close $file
-  puts "frl_bridge_spares.txt: [llength $placed] spares, as listed in $spare_list"
+  puts "${handoff_name}_spares.txt: [llength $placed] spares, as listed in $spare_list"
   exit
 }
 
@@ -123,5 +128,5 @@ read_spef [file join $::env(LAYOUT_DIR) 6_final.spef]
 read_sdc [constraints_file func.sdc]
 read_sdc [constraints_file func_scan.sdc]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name frl_bridge_$view [file join $out frl_bridge_$view.lib]
-puts "frl_bridge_$view.lib written"
+write_timing_model -library_name ${handoff_name}_$view [file join $out ${handoff_name}_$view.lib]
+puts "${handoff_name}_$view.lib written"

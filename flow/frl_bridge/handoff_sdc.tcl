@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib.tcl]
 set_thread_count $::env(THREADS)
 set mode $::env(HANDOFF_VIEW)
+set handoff_name [expr {[info exists ::env(HANDOFF_NAME)] && $::env(HANDOFF_NAME) ne "" ? $::env(HANDOFF_NAME) : "frl_bridge"}]
 set constraints_dir [file normalize [project_file CONSTRAINTS_DIR constraints]]
 set mode_files [dict create func {func.sdc func_scan.sdc} shift {shift.sdc}]
 if {![dict exists $mode_files $mode]} {
@@ -126,7 +127,7 @@ foreach name [dict get $mode_files $mode] {
 set_propagated_clock [all_clocks]
 
 # Write the resolved constraints
-set written [file join $::env(HANDOFF_DIR) frl_bridge_$mode.sdc.written]
+set written [file join $::env(HANDOFF_DIR) ${handoff_name}_$mode.sdc.written]
 write_sdc -no_timestamp -digits 3 $written
 set file [open $written]
 set text [string trimright [read $file] "\n"]
@@ -220,14 +221,14 @@ foreach command $ordered {
   set last_reason $reason
   lappend output $command
 }
-set file [open [file join $::env(HANDOFF_DIR) frl_bridge_$mode.sdc] w]
+set file [open [file join $::env(HANDOFF_DIR) ${handoff_name}_$mode.sdc] w]
 puts $file [join $output "\n"]
 close $file
 
 # Count the exceptions and their reasons
 set exceptions [lsearch -all -inline -regexp $ordered {^set_(false_path|max_delay|min_delay|multicycle_path) }]
 set explained [lsearch -all -inline -regexp $exceptions { -comment \{[^\}]+\}$}]
-puts "frl_bridge_$mode.sdc: [llength $ordered] commands, [llength $exceptions] exceptions, [llength $explained] with reasons"
+puts "${handoff_name}_$mode.sdc: [llength $ordered] commands, [llength $exceptions] exceptions, [llength $explained] with reasons"
 if {[llength $explained] != [llength $exceptions]} {
   error "[expr {[llength $exceptions] - [llength $explained]}] exceptions lost their reasons"
 }

@@ -20,6 +20,9 @@ GRID_M8_PAIRS := 4
 TRUNK_LIST := trunk/fast/core_clk.txt
 SPARE_LIST := spares/fast/spares.txt
 
+# Hand-off files named after the grade, around the same cell frl_bridge
+HANDOFF_NAME := frl_bridge_fast
+
 # Sign-off
 GRADE_DESIGN   := grades/fast/design.json
 SIGNOFF_CONFIG := signoff/frl_bridge_fast.toml
