@@ -30,7 +30,7 @@ HANDOFF_NAME    ?= $(TOP)
 CORE_PERIOD_PS  ?= 941.176
 
 # INGRESS_BAND=1 holds each link's ingress FIFO to the west band during
-# global placement. It is the placement trial of r34, and no grade sets it.
+# global placement. The 1.33 GHz grade sets it (run r34).
 INGRESS_BAND    ?= 0
 
 .PHONY: all synth floorplan place route final signoff ci clean
@@ -144,7 +144,7 @@ FAST            := $(MAKE) --no-print-directory GRADE=fast
 FAST_CONFIG     := signoff/$(TOP)_fast.toml
 FAST_OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree slvt-share \
                    hold-share latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window handoff-check \
-                   grade-abstract-check
+                   grade-abstract-check grade-final-check reset-fanout
 FAST_CHECK_LOGS := $(BUILD_ROOT)/fast/checks/own
 
 .PHONY: fast fast-signoff fast-signoff-run grade-design-check
@@ -178,6 +178,18 @@ grade-design-check: $(FIX_SRC)/applied
 	        for clock in fix["clocks"] if clock["port"] == "core_clk"]; \
 	    sys.exit(0 if fix == grade else "grade-design-check: $(GRADE_DESIGN) is not the status fix list at $(CORE_PERIOD_PS) ps")'
 	@echo "grade-design-check: $(GRADE_DESIGN) is the status fix's design list at $(CORE_PERIOD_PS) ps"
+
+# The released grade's final DEF
+# A later job on the released grade, such as a metal-only fix, starts from a
+# layout that rebuilds to the hash taken at the release. The layout is
+# rebuilt where it is stale, and the check fails on any other DEF.
+.PHONY: grade-final-check
+
+grade-final-check: $(LAYOUT_DIR)/6_final.def
+	@test -n "$(GRADE_FINAL_HASH)" || { echo "grade-final-check: run with GRADE set"; exit 1; }
+	@sed 's|  .*|  $(LAYOUT_DIR)/6_final.def|' $(GRADE_FINAL_HASH) | sha256sum --check --quiet \
+	    && echo "grade-final-check: $(LAYOUT_DIR)/6_final.def matches $(GRADE_FINAL_HASH)" \
+	    || { echo "grade-final-check: $(LAYOUT_DIR)/6_final.def differs from $(GRADE_FINAL_HASH)"; exit 1; }
 
 # Released databases
 # The frozen check compares the final layout with the last release's. A

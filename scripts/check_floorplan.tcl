@@ -243,6 +243,41 @@ if {$rows_in_halo > 0} {
   pass "no row inside a macro keep-out of $halo_x x $halo_y um"
 }
 
+# Check the ingress band
+# A grade that holds the ingress FIFOs to the west band must find each
+# link's registers in its own quarter of the band, link 0 in the north.
+if {[info exists ::env(INGRESS_BAND)] && $::env(INGRESS_BAND) eq "1"} {
+  set band_right [expr {$core_left + $scale * 35.0}]
+  set strip [expr {$core_height / 4}]
+  for {set link 0} {$link < 4} {incr link} {
+    set strip_top [expr {$core_top - $link * $strip}]
+    set strip_bottom [expr {$strip_top - $strip}]
+    set inside 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp "^g_ingress\\\[$link\\\]\\.u_ingress\\." [string map {\\ ""} [$inst getName]]]
+          || !([is_flop $master] || [is_scan_flop $master])} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] left bottom right top
+      if {$left >= $core_left - 0.001 && $right <= $band_right + 0.06 &&
+          $bottom >= $strip_bottom - 0.001 && $top <= $strip_top + 0.001} {
+        incr inside
+      } else {
+        lappend outside [$inst getName]
+      }
+    }
+    if {$inside == 0 || [llength $outside] > 0} {
+      fail [format "link %d: %d ingress registers outside x %.2f to %.2f, y %.2f to %.2f um, such as %s" \
+        $link [llength $outside] $core_left $band_right $strip_bottom $strip_top [lindex $outside 0]]
+    } else {
+      pass [format "link %d: %d ingress registers in the band, x %.2f to %.2f, y %.2f to %.2f um" \
+        $link $inside $core_left $band_right $strip_bottom $strip_top]
+    }
+  }
+}
+
 # Check the pin sides
 # Each port names its edge, and for the links its quarter of the edge from
 # north to south.

@@ -16,12 +16,20 @@ FLOORPLAN_DIE := 246.24 123.12
 # (run r32)
 GRID_M8_PAIRS := 4
 
+# Each link's ingress FIFO held to the west band in global placement,
+# because at 750 ps the placer draws the FIFOs round the reassembly stack,
+# and the band gave the lower core_clk skew and fewer cells (run r34)
+INGRESS_BAND := 1
+
 # Lists derived from the grade's own placement
 TRUNK_LIST := trunk/fast/core_clk.txt
 SPARE_LIST := spares/fast/spares.txt
 
 # Hand-off files named after the grade, around the same cell frl_bridge
 HANDOFF_NAME := frl_bridge_fast
+
+# Hash of the final DEF at the grade's release (release 1.4)
+GRADE_FINAL_HASH := grades/fast/final.sha256
 
 # Sign-off
 GRADE_DESIGN   := grades/fast/design.json
