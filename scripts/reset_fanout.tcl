@@ -153,9 +153,16 @@ proc worst_path {kind args} {
     return ""
   }
   set path [lindex $paths 0]
+  set cells 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      incr cells
+    }
+  }
   return [dict create slack [get_property $path slack] \
     arrival [get_property [lindex [get_property $path points] end] arrival] \
-    endpoint [get_full_name [get_property $path endpoint]]]
+    endpoint [get_full_name [get_property $path endpoint]] cells $cells]
 }
 
 set failed 0
@@ -170,8 +177,8 @@ switch $mode {
     }
     set slack [dict get $path slack]
     set arrival [dict get $path arrival]
-    puts [format "reset_fanout: bound   %s slack %.1f ps, arrival %.1f ps, required %.1f ps, at %s" \
-      $corner $slack $arrival [expr {$arrival + $slack}] [dict get $path endpoint]]
+    puts [format "reset_fanout: bound   %s slack %.1f ps, arrival %.1f ps, required %.1f ps, %d cells, at %s" \
+      $corner $slack $arrival [expr {$arrival + $slack}] [dict get $path cells] [dict get $path endpoint]]
     if {$slack < 0} {
       incr failed
     }
@@ -187,8 +194,8 @@ switch $mode {
         exit 1
       }
       set all [worst_path $kind -from [get_clocks core_clk] -to [get_clocks core_clk]]
-      puts [format "reset_fanout: %-7s %s slack %.1f ps at %s; every core_clk path %.1f ps" \
-        $name $corner [dict get $path slack] [dict get $path endpoint] [dict get $all slack]]
+      puts [format "reset_fanout: %-7s %s slack %.1f ps, %d cells, at %s; every core_clk path %.1f ps" \
+        $name $corner [dict get $path slack] [dict get $path cells] [dict get $path endpoint] [dict get $all slack]]
       if {[dict get $path slack] < 0} {
         incr failed
       }
