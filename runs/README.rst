@@ -396,8 +396,41 @@ file.
      - 43,390
      - 6,977.0
      - ``r33-fast-first-pass.rst``
+   * - r34
+     - baa404d
+     - 1.33 GHz grade: ingress FIFOs held to the west band, beside r33's placement, to the final layout
+     - 72.0 (flow, band); 78.9 (flow, r33)
+     - 0
+     - 7.2 (FF, band)
+     - 0
+     - 0 (router)
+     - 43,093 (band); 43,390
+     - 6,936.6 (band); 6,977.0
+     - ``r34-fast-ingress-band.rst``
+   * - r35
+     - 1b591b4
+     - 1.33 GHz grade: core reset fan-out, on r33's layout and on the release layout
+     - 72.0 (flow, release layout)
+     - 0
+     - 8.4 (FF, flow)
+     -
+     -
+     - 43,093
+     - 6,936.6
+     - ``r35-fast-reset-fanout.rst``
+   * - r36
+     - baa404d
+     - 1.33 GHz grade with the ingress band: sign-off and own checks, SIGNOFF PASS, ``--record``
+     - 75.5 (sign-off, 750 ps)
+     - 0
+     - 6.1 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 43,093
+     - 6,936.6
+     - ``r36-fast-signoff.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded for the 1.33 GHz grade in r33, for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------

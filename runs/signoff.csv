@@ -14,19 +14,19 @@ frl_bridge,synth_cells,36303
 frl_bridge,timed_endpoints,43437
 frl_bridge,wire_length_um,309392
 frl_bridge_fast,bench_raster_mpix_s,2385.2
-frl_bridge_fast,cell_area_um2,6976.98
+frl_bridge_fast,cell_area_um2,6936.55
 frl_bridge_fast,core_area_um2,28740.1
 frl_bridge_fast,die_area_um2,30317.1
 frl_bridge_fast,excepted_endpoints,34665
 frl_bridge_fast,exceptions,43
-frl_bridge_fast,hold_slack_ns,0.007473
+frl_bridge_fast,hold_slack_ns,0.006088
 frl_bridge_fast,max_delays_ns,41.084
 frl_bridge_fast,period_ns,0.75
-frl_bridge_fast,power_mw,56.9236
-frl_bridge_fast,setup_slack_ns,0.083302
+frl_bridge_fast,power_mw,56.814
+frl_bridge_fast,setup_slack_ns,0.075531
 frl_bridge_fast,synth_cells,35534
 frl_bridge_fast,timed_endpoints,43434
-frl_bridge_fast,wire_length_um,334351
+frl_bridge_fast,wire_length_um,327451
 frl_bridge_status_fix,bench_raster_mpix_s,2385.2
 frl_bridge_status_fix,cell_area_um2,6899.56
 frl_bridge_status_fix,core_area_um2,28740.1
