@@ -9,11 +9,12 @@ plan, and the plan of release 1.2's core_clk tree was reviewed the same way
 that release 1.3 fixes with spare cells, and rows 27 to 31 come from the
 review of that fix's plan. The fix is in ``plan.rst`` and
 ``interface.rst``. Rows 32 to 36 come from the review of the 1.33 GHz
-grade's plan (``plan.rst``, Speed grade at 1.33 GHz). The column "Covered
+grade's plan (``plan.rst``, Speed grade at 1.33 GHz), and rows 37 and 38
+from the review of its first full pass. The column "Covered
 by" names the testbench run (``+test=NAME``) or flow step for the row, and
 the last column gives its result on release run r30 of release 1.3
 (``runs/r30-release.rst``), which signs off release 1.2's layout and the
-fix, or for rows 32 to 36 on the grade's runs r31 to r33.
+fix, or for rows 32 to 38 on the grade's runs r31 to r36.
 
 .. list-table::
    :header-rows: 1
@@ -346,12 +347,13 @@ fix, or for rows 32 to 36 on the grade's runs r31 to r33.
        be 9 to 25 ps short on a fan-out to every core register.
      - serious
      - The bound stays one period with its reason. The path is a group of
-       the trial's path table, and the fan-out is to be a planned buffer
-       tree from the test-mode bypass.
-     - ``make GRADE=fast path-groups``, sign-off slack
-     - +75 ps at placement and +107 ps routed with the buffering of
-       synthesis and repair; sign-off slack passed (r32, r33). The planned
-       tree is not built yet and stays open for the grade's closing.
+       the trial's path table. The planned buffer tree from the test-mode
+       bypass is not built, because the fan-out keeps more margin than the
+       rest of core_clk at every corner (row 38).
+     - ``make GRADE=fast path-groups reset-fanout``, sign-off slack
+     - Closed on the final layout (``runs/r35-fast-reset-fanout.rst``):
+       bound met by 130 ps at SS, and more setup and hold slack than
+       every other core_clk path at SS, TT and FF.
    * - 35
      - The power estimate left out the six ungated macro clocks (2.69 pJ a
        cycle each, 21.5 mW at 1.33 GHz), which puts the grade near 56 to
@@ -378,6 +380,40 @@ fix, or for rows 32 to 36 on the grade's runs r31 to r33.
        spares-check``, release 1.2's DEF hash
      - Both pairs match their generators; release 1.2's DEF and the fix's
        rebuild to their hashes (r33).
+
+   * - 37
+     - At 750 ps the placer drew the four ingress FIFOs out of the west
+       band into the rows round the reassembly stack (r33), so the
+       data-flow plan no longer placed the block and the core_clk trunk
+       generator dropped its west seed.
+     - minor
+     - One placement trial with each link's FIFO held to its quarter of the
+       band, beside the r33 placement, compared at placement, global route
+       and the final layout. Regions that bound the registers alone
+       overflowed global routing, and regions kept through legalization
+       broke the sdi_clk tree; regions in global placement only, with the
+       gates between the registers, were compared. The band is kept
+       (``INGRESS_BAND`` in ``grades/fast/grade.mk``), with the grade's
+       lists generated again.
+     - ``runs/r34-fast-ingress-band.rst``, ``make GRADE=fast
+       check-floorplan`` (each link's registers in its strip)
+     - core_clk skew 42.5 against 48.7 ps at SS, 297 cells and 32 hold
+       buffers fewer, the west trunk seed kept; core_clk setup 6.9 ps
+       lower in the flow (r34); the grade's sign-off passed with it
+       (r36).
+   * - 38
+     - The core reset fan-out had no figures of its own beyond the bound's
+       slack, so row 34 could not be closed or the planned tree shown to
+       be needed.
+     - minor
+     - ``make reset-fanout`` gives, from the final layout, the bound's
+       slack at SS, setup and hold through the tree in func mode at SS, TT
+       and FF beside every other core_clk path, both sources in shift
+       mode, the arrival spread at the tree's leaves and its buffer depth.
+     - ``make GRADE=fast reset-fanout``, an own check of the grade's
+       sign-off
+     - Bound met by 129.9 ps at SS; through the tree +111.3 ps of setup at SS and +48.4 ps of hold at FF, against +72.0 and +8.4 ps for every other core_clk path; 13 buffers in at most five levels (r35). The tree would be needed at a period under
+       about 620 ps or a larger fan-out.
 
 Mutant survivors
 ----------------

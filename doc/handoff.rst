@@ -6,90 +6,173 @@ monitoring converter, one flat block in ASAP7. It takes four 12G-SDI links
 (4 x 92 bits, sdi_clk at 148.5 or 148.35 MHz) on its west edge, aligns them
 by line number in four 256x128 reassembly macros, rebuilds each 8K line pair
 as 4:2:0 quads, and sends them as 18-bit characters with RS(255,251) parity
-on four FRL lanes (4 x 36 bits, frl_clk at 277.78 MHz) on its east edge. The
-core runs at 1.0625 GHz. A 50 MHz register ring on the north edge configures
-it and loads its packets into two 64x256 staging macros. The die is
-246.24 x 123.12 um with 43,126 placed cells, 897 of them spare cells for
-metal-only fixes, and six macros.
+on four FRL lanes (4 x 36 bits, frl_clk at 277.78 MHz) on its east edge. A
+50 MHz register ring on the north edge configures it and loads its packets
+into two 64x256 staging macros. The die is 246.24 x 123.12 um with six
+macros.
 
-This is release 1.3, commit 031b670: release 1.2's layout (commit a7ced5d)
-with a metal-only fix of two register-ring defects. A guarded register
-write while the core end is in reset is now refused and flags CMD_DROPPED
-instead of being lost, and UNDERFLOW is set again after a clear while an
-underflow goes on (``interface.rst``, Registers and Commands). Every figure
-below comes from release run r30, a ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout, which gave SIGNOFF PASS for release 1.2's layout and
-for the fix, with every one of the project's own checks passing on both.
-The fix adds, removes, moves and resizes no cell, and changes the masks
-**M1, V1, M2, V2 and M3** alone; V3 to M9 are those of release 1.2, which
-the sign-off command's frozen check confirmed. Timing, power, drop, hold
-buffers and clock trees are release 1.2's.
+Release 1.4 holds two speed grades of the same function, for the same place
+in the chip floorplan:
+
+- **Release 1.3**, core_clk at 1.0625 GHz: release 1.2's layout (commit
+  a7ced5d) with a metal-only fix of two register-ring defects. A guarded
+  register write while the core end is in reset is refused and flags
+  CMD_DROPPED instead of being lost, and UNDERFLOW is set again after a
+  clear while an underflow goes on (``interface.rst``, Registers and
+  Commands). The fix adds, removes, moves and resizes no cell, and changes
+  the masks M1, V1, M2, V2 and M3 alone.
+- **The 1.33 GHz grade** (``frl_bridge_fast``), core_clk at 1.3333 GHz:
+  release 1.3's RTL, fix included, synthesized and laid out anew for
+  750 ps.
+
+Release 1.3's figures below come from its release run r30, and the grade's
+from its sign-off run r36, each a SIGNOFF PASS with every one of the
+project's own checks passing.
+
+The grade beside release 1.3
+----------------------------
+
+The grade takes release 1.3's place unchanged at the chip's floorplan and
+supply. Its timing, power and layout inside the outline are its own.
+
+.. list-table:: Equal in both grades
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Checked by
+   * - die and core
+     - 246.24 x 123.12 um, core 241.92 x 118.80 um
+     - sign-off frozen (outline)
+   * - signal pins and pin order
+     - 576 pins at the positions of ``pins/``
+     - sign-off frozen (ports, pins, pin order), ``grade-abstract-check``
+   * - LEF
+     - the same abstract, MACRO frl_bridge
+     - ``grade-abstract-check``
+   * - supply pins and bumps
+     - M9 straps, 2 um wide at a 25 um pitch; the same bump points
+     - ``grade-abstract-check``, ``power-sources-check``
+   * - macros
+     - six, at the same places and orientations
+     - the floorplan script, sign-off placement
+   * - function
+     - release 1.3's RTL; the grade's netlist is proved equal to it
+     - sign-off rtl and equiv, the bench at 750 ps
+   * - clocks other than core_clk, port budgets, ring, scan ports
+     - as release 1.3
+     - sign-off sdc and slack
+
+.. list-table:: What differs
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - 1.33 GHz grade
+   * - core_clk period, setup uncertainty
+     - 941.176 ps, 28.3 ps
+     - 750 ps, 22.5 ps
+   * - setup slack at SS
+     - +167.1 ps
+     - +75.5 ps
+   * - hold slack, worst (FF)
+     - +7.2 ps func, +8.1 ps shift
+     - +6.1 ps func, +6.1 ps shift
+   * - power at the workload (estimate)
+     - 49.6 mW
+     - 56.8 mW
+   * - static drop (estimate)
+     - VDD 1.74%, VSS 1.49%
+     - VDD 1.66%, VSS 1.62%
+   * - M8 straps inside the block
+     - at a 25 um pitch
+     - four VDD and four VSS straps more, halfway between
+   * - placed cells, of them spares
+     - 43,126, 897 (39 groups)
+     - 43,093, 897 (39 groups of its own)
+   * - hold buffers
+     - 4.32% of cell area
+     - 4.99% of cell area
+   * - core_clk skew and insertion at SS
+     - 42.6 and 288.2 ps
+     - 42.5 and 290.3 ps
+   * - shift clock window
+     - 52 ps
+     - 48 ps
+   * - Liberty, netlist, SPEF, SDC, GDS, spare list
+     - release 1.3's
+     - the grade's own
+
+The grade's M8 straps lie inside the block and under its M9 pins, so the
+chip sees no change in the abstract. The shift clock window is the one
+item that the chip must meet more closely for the grade (``integration.rst``,
+Shift clock).
 
 Views
 -----
 
 ``make status-fix`` writes release 1.3's views into
-``build/eco/status_fix/handoff/``, and ``make handoff`` release 1.2's into
-``build/handoff/``. The GDS, netlist, SPEF, Liberty and SDC files of the two
-differ. The LEF, the pin files and the spare list are the same, which
-``make status-fix-abstract-check`` shows, so a chip floorplan made for
-release 1.2 takes release 1.3 unchanged. ``integration.rst`` describes each
-view and what the chip must provide.
+``build/eco/status_fix/handoff/`` and ``make fast`` the grade's into
+``build/fast/handoff/``. Release 1.3's files are named after the block and
+the grade's after the grade. Both describe the one cell frl_bridge, so a
+chip takes either set without renaming an instance. ``integration.rst``
+describes each view and what the chip must provide.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - Release 1.3
+     - 1.33 GHz grade
      - View
    * - frl_bridge.gds
+     - frl_bridge_fast.gds
      - layout
    * - frl_bridge.lef
+     - frl_bridge_fast.lef, equal to release 1.3's
      - abstract
-   * - frl_bridge_ss.lib, frl_bridge_tt.lib, frl_bridge_ff.lib
-     - timing models, one per corner
+   * - frl_bridge_ss.lib, _tt.lib, _ff.lib
+     - frl_bridge_fast_ss.lib, _tt.lib, _ff.lib
+     - timing models, one per corner, each written in a session of its own
    * - frl_bridge.v
+     - frl_bridge_fast.v
      - routed netlist with the clock trees and the 16 scan chains
    * - frl_bridge.spef
+     - frl_bridge_fast.spef
      - parasitics, one extraction for all three corners
    * - frl_bridge_func.sdc, frl_bridge_shift.sdc
+     - frl_bridge_fast_func.sdc, frl_bridge_fast_shift.sdc
      - constraints of the two modes, standing alone on the netlist
    * - pins_west.txt, pins_east.txt, pins_north.txt, pins_south.txt
+     - the same four files, equal to release 1.3's
      - pin orders, equal to the written lists in ``pins/``
    * - frl_bridge_spares.txt
-     - spare cells as placed, equal to the list in ``spares/``
+     - frl_bridge_fast_spares.txt
+     - spare cells as placed, equal to ``spares/spares.txt`` and
+       ``spares/fast/spares.txt``
 
-``make handoff-check`` and ``make status-fix-handoff-check`` read the
-views in a fresh timer session for each mode and corner. On both layouts
-they read within 6.0 ps of sign-off's setup slack and 0.9 ps of its hold
-slack.
+``make status-fix-handoff-check`` and ``make GRADE=fast handoff-check``
+read each set in a fresh timer session for each mode and corner. Release
+1.3's views read within 6.0 ps of sign-off's setup slack and 0.9 ps of its
+hold slack, and the grade's within 4.1 ps and 1.0 ps.
 
 Spare cells
 -----------
 
-39 groups of 23 LVT spare cells (84.7 um2, 1.23% of the standard-cell area)
-lie at the places in frl_bridge_spares.txt, with every register within
-30 um of a group. Release 1.3 uses three cells of group g22:
+Release 1.3 has 39 groups of 23 LVT spare cells (84.7 um2, 1.23% of the
+standard-cell area), and uses three cells of group g22:
 spare_g22_nand2_0 and spare_g22_inv_2 in the command guard, and the high
 tie spare_g22_tiehi_1, which still ties its row's spares and now also holds
 one input of the former underflow edge detector
-(``eco/status_fix/spares_used.txt``).
+(``eco/status_fix/spares_used.txt``). Group g22 keeps 20 of its 23 cells
+and the other 38 groups all of theirs.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Groups
-     - Cells left unused after release 1.3
-   * - g22
-     - 20 of 23: 2 SDFHx1, 2 BUFx2, 3 INVx1, NAND2xp5, 2 NOR2xp33,
-       AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5, XOR2xp5, XNOR2xp5, AO22x1,
-       and three ties (both of the lower row and the upper low tie)
-   * - the other 38
-     - 23 of 23 each
-
-Every unused spare has its inputs tied and its output open. A later fix can
-use them by changing the wiring layers alone. To ask for one, send the
-netlist edit as ``integration.rst`` (Spare cells and metal-only fixes)
-describes.
+The grade has its own 39 groups of 23 cells (84.7 um2, 1.22%), derived
+from its own placement by the same generator, all unused. Every register of
+either grade lies within 30 um of a group. A later fix can use them by
+changing the wiring layers alone. To ask for one, send the netlist edit as
+``integration.rst`` (Spare cells and metal-only fixes) describes. A fix of
+the grade starts from its released final DEF, whose hash is
+``grades/fast/final.sha256`` (``make GRADE=fast grade-final-check``).
 
 Hold buffers
 ------------
@@ -97,13 +180,20 @@ Hold buffers
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers
+   * - Grade
+     - Hold buffers
      - Area
      - Share of standard-cell area
      - Limit
-   * - 3,554
+   * - release 1.3
+     - 3,554
      - 298.2 um2 of 6,899.6 um2
      - 4.32%
+     - under 8%
+   * - 1.33 GHz grade
+     - 4,089
+     - 346.2 um2 of 6,936.6 um2
+     - 4.99%
      - under 8%
 
 The count is of the cells that hold repair inserted (``make hold-share``).
@@ -120,16 +210,19 @@ these are cycle counts; its timing is sign-off's.
 
    * - Figure
      - Limit
-     - Measured
+     - Release 1.3
+     - 1.33 GHz grade
    * - reassembly-buffer read to lane FIFO write of the group's last
        character
      - at most 10 core_clk cycles
-     - 9 core_clk cycles in every group (``FIGURE read_to_lane_cycles 9``)
+     - 9 core_clk cycles (8.47 ns) in every group
+     - 9 core_clk cycles (6.75 ns) in every group
    * - SDI-to-FRL delay over five consecutive line pairs
      - constant within +-4 frl_clk cycles (spread at most 8)
-     - 11.99 to 12.82 frl_clk cycles over line pairs 102 to 111 at full line
-       timing, spread 0.83 cycles in every window of five
-       (``FIGURE sdi_to_frl_spread_frl_cycles 0.83``)
+     - 11.99 to 12.82 frl_clk cycles over line pairs 102 to 111, spread
+       0.83 cycles in every window of five
+     - 12.04 to 12.99 frl_clk cycles over line pairs 102 to 111, spread
+       0.78 cycles in every window of five
 
 The delay of a line pair runs from the sdi_clk edge at which the last of the
 four links delivers the line's first word to the frl_clk edge that launches

@@ -11,7 +11,10 @@ Hand-off views
 ``make status-fix`` builds the views below into
 ``build/eco/status_fix/handoff/`` from release 1.3's layout, the fix of
 release 1.2, and ``make handoff`` into ``build/handoff/`` from release
-1.2's. The LEF, pin files and spare list of the two are the same.
+1.2's. The LEF, pin files and spare list of the two are the same. The
+1.33 GHz grade's views, built by ``make fast`` into ``build/fast/handoff/``,
+carry the same contents under the grade's name (frl_bridge_fast.gds,
+frl_bridge_fast_ss.lib and so on), and describe the same cell frl_bridge.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +79,63 @@ layouts (runs r26 and r29) the views read setup slack within 6.0 ps and
 hold slack within 0.9 ps of sign-off's, which extracts its own parasitics. On an
 earlier layout, with sign-off's SPEF in place of frl_bridge.spef, the two
 agreed to 0.1 ps at SS in functional mode.
+
+The 1.33 GHz grade
+------------------
+
+The grade (``frl_bridge_fast``) is release 1.3's function with core_clk at
+1.3333 GHz, for a chip whose system PLL runs faster. It fits release 1.3's
+place in the chip floorplan as it is: the LEF, the four pin files, the
+supply pins on M9 and the bump points are the same, and the register ring,
+the SDI and FRL port budgets, the other three clocks and the scan shift
+clock of 100 MHz are those of release 1.3. To take it in place of release
+1.3, change the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - 1.33 GHz grade
+   * - core_clk
+     - 1.0625 GHz (941.176 ps), 28.3 ps of setup uncertainty
+     - 1.3333 GHz (750 ps), 22.5 ps of setup uncertainty
+   * - views to swap
+     - frl_bridge.gds, .v, .spef, _ss.lib, _tt.lib, _ff.lib, _func.sdc,
+       _shift.sdc, _spares.txt
+     - frl_bridge_fast.gds, .v, .spef, _ss.lib, _tt.lib, _ff.lib,
+       _func.sdc, _shift.sdc, _spares.txt
+   * - views that stay
+     - frl_bridge.lef, pins_west.txt, pins_east.txt, pins_north.txt,
+       pins_south.txt
+     - the same files (frl_bridge_fast.lef is equal to frl_bridge.lef)
+   * - power at the workload (estimate)
+     - 49.6 mW
+     - 56.8 mW
+   * - static drop inside the block (estimate)
+     - VDD 1.74%, VSS 1.49%
+     - VDD 1.66%, VSS 1.62%
+   * - shift clock window at the clock pins
+     - 52 ps
+     - 48 ps
+
+The 22.5 ps of setup uncertainty is 3% of the period and is the whole
+allowance for the clock source at the core_clk pin. The PLL's cycle-to-cycle
+jitter, peak, together with any duty-cycle or distribution error ahead of the
+pin, must stay within it. Hold uncertainty is 8 ps in both grades. The chip's
+PLL must deliver 1.3333 GHz with that jitter; the block's timing, bench and
+power are signed off at 750 ps only, and nothing was run between the two
+grades' periods.
+
+The grade draws 56.8 mW at the workload (run r36): 40.3 mW in the six
+macros, whose clocks are not gated and scale with the frequency, 4.9 mW in
+the clock trees and 0.8 mW of leakage. Its static drop is 1.66% on VDD and
+1.62% on VSS, against release 1.3's 1.74% and 1.49%, with four VDD and four
+VSS M8 straps added halfway between release 1.3's, inside the core. The M9
+straps, which are the supply pins, and the bump points are unchanged, so
+the chip's bump plan serves both grades. The drops of the levels add, so
+with a chip budget of 2% per rail the grade leaves 0.34 points on VDD and
+0.38 on VSS.
 
 Pin orders
 ----------
@@ -183,7 +243,8 @@ Shift clock
 -----------
 
 During shift, each of the four clock ports must see the tester clock within
-52 ps of every other port, measured at the block's pins. The bound is set by
+52 ps of every other port, measured at the block's pins, and within 48 ps
+for the 1.33 GHz grade. The bound is set by
 the hold budgets of the scan ports, which count from the block's mean clock
 arrival, a core_clk macro clock pin on this layout. scan_in[5], which
 starts an sdi_clk chain, fails first when core_clk is early or sdi_clk
@@ -197,7 +258,12 @@ The table gives how far one port can move with the other three balanced.
 Each figure is the smallest at FF and SS, with the layout flow's parasitics
 and, in brackets, with those that sign-off extracts (release run r26). You
 can derive the figures again for a new layout with
-``make shift-clock-window``.
+``make shift-clock-window``. The grade's window is 48 ps at FF, where
+core_clk late and ring_clk early both end it (``make GRADE=fast
+shift-clock-window``, run r36). Its scan ports count from a raster read
+register's clock pin as their mean arrival. The cause of the 4 ps against
+release 1.3 was not traced. A chip that holds the four ports within 48 ps
+serves both grades.
 
 .. list-table::
    :header-rows: 1

@@ -1138,9 +1138,9 @@ A second speed grade, ``frl_bridge_fast``, runs core_clk at 1.3333 GHz
 faster. It has release 1.3's function and takes release 1.3's place in the
 chip floorplan, so its die, core, signal pins, pin order, M9 supply pins,
 bump points and macro places are those of release 1.3. Every other target
-of this specification holds for it unchanged. The grade is work in
-progress: its first full pass gave SIGNOFF PASS with every own check (run
-r33), and its closing work and release follow.
+of this specification holds for it unchanged. The grade is part of
+release 1.4, beside release 1.3, and its figures below come from its
+sign-off run r36 unless a row names another run.
 
 Because the raster sets the pixel rate, the faster clock gives the core
 more idle cycles and changes no data rate. Sizes counted in cycles stay as
@@ -1175,6 +1175,10 @@ settings as variables (``make GRADE=fast``, ``grades/fast/grade.mk``):
    * - M8 straps
      - 25 um pitch
      - four VDD and four VSS straps more, halfway between
+   * - ingress FIFOs
+     - placed freely
+     - each link's held to its quarter of the west band in global
+       placement (``INGRESS_BAND``)
    * - build folder, sign-off
      - ``build/``, ``signoff/frl_bridge.toml``
      - ``build/fast/``, ``signoff/frl_bridge_fast.toml``
@@ -1253,21 +1257,27 @@ these cones shallower at the same area: the block start path takes about
      - 78.8
      - 161.1
 
-The core reset fan-out is to be a planned buffer tree from the test-mode
-bypass. This pass leaves it to the buffering of synthesis and repair, which
-meets the bound by 107 ps routed, and the planned tree is open for the
-closing work. The pacing
-decision and the parity feedback stay single-cycle loops, and no RTL was
-changed.
+The core reset fan-out was to be a planned buffer tree from the test-mode
+bypass. The final layout shows it unneeded (``make GRADE=fast
+reset-fanout``, runs r35 and r36): the port meets its 750 ps
+bound through the bypass by 129.9 ps at SS, and in func mode the
+synchronizer's path through the tree has +111.3 ps of setup slack at
+SS and +48.4 ps of hold slack at FF, against +72.0 and
++8.4 ps for the rest of core_clk. The tree below the bypass mux
+has 13 buffers and inverters in at most five levels before the first gate. The fan-out is left to the buffering of synthesis and repair
+like every other net, and the bound stays one period. A planned tree would
+be needed at a period under about 620 ps, where the bound's slack runs out,
+or for a fan-out to more registers. The pacing decision and the parity
+feedback stay single-cycle loops, and no RTL was changed.
 
 Hold, clock trees and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade derives its core_clk trunk and spare groups from its own
-placement with the generators of release 1.2 (nine register taps, since no
-register of the grade lies nearest the west seed; 38 spare groups of 23
-cells). Release 1.2's lists stay, since release 1.2's final DEF, the base of
-the status fix, is rebuilt from them byte for byte.
+placement with the generators of release 1.2 (ten register taps, the west
+one for the FIFOs' read sides in the band; 39 spare groups of 23 cells).
+Release 1.2's lists stay, since release 1.2's final DEF, the base of the
+status fix, is rebuilt from them byte for byte.
 
 Release 1.2 uses 49.6 mW at the workload. Clock energy scales with the
 frequency, above all the six ungated macro clocks (2.69 pJ a cycle each,
@@ -1282,51 +1292,110 @@ one layer's sheet resistance halved gave 1.77% for M8, 1.89% for M6 and
 straps halfway between the others, inside the core, which keeps the M9
 supply pins and the bumps.
 
-First full pass
-~~~~~~~~~~~~~~~
+Placement of the ingress FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: The grade's figures (r33)
+At 750 ps the placer drew the ingress FIFOs out of the west band into the
+rows round the reassembly stack (r33), since their read sides run on
+core_clk and their sdi_clk sides let them go. The grade therefore holds
+each link's FIFO to its quarter of the band, link 0 in the north, during
+global placement. The floorplan script groups each link's registers by
+name and the gates between them by connection: a gate joins a link when
+all its drivers, or all its loads, belong to that link. About 2,900 cells
+a link, 500 um2, go into a strip of 1,006 um2. The place stage releases the
+regions before repair and legalization, because legalization keeps every
+other cell out of a region, which had left the sdi_clk tree and the port
+hold buffers outside the band (sdi_clk skew 151 ps). Regions that held the
+registers alone pushed their gates east of u_rb0, and 7,454 nets then had
+to cross the 2,744 tracks at the band's edge.
+
+.. list-table:: The band against the r33 placement, final layouts, flow's parasitics (r34)
+   :header-rows: 1
+
+   * - Figure
+     - r33 placement
+     - Band
+   * - core_clk skew and insertion at SS
+     - 48.7, 289.1 ps
+     - 42.5, 290.3 ps
+   * - core_clk setup at SS
+     - +78.9 ps
+     - +72.0 ps
+   * - sdi_clk skew and insertion at SS
+     - 10.7, 190.3 ps
+     - 10.4, 169.3 ps
+   * - hold buffers
+     - 4,121 (5.00%)
+     - 4,089 (4.99%)
+   * - placed cells
+     - 43,390
+     - 43,093
+   * - trunk register taps
+     - 9, west seed dropped
+     - 10
+
+The band meets release 1.2's core_clk skew of 42.6 ps, the grade's aim,
+for 6.9 ps of setup slack, and is kept.
+
+Final figures
+~~~~~~~~~~~~~
+
+.. list-table:: The grade's figures (r36)
    :header-rows: 1
 
    * - Target
      - Grade
-     - Release 1.3
+     - Release 1.3 (r30)
    * - setup at SS
-     - +83.3 ps (core_clk, 750 ps)
-     - +167.1 ps
+     - +75.5 ps (core_clk, 750 ps)
+     - +167.1 ps (941 ps)
    * - hold at SS, TT and FF
-     - +7.5 ps (FF, func), +8.1 ps (FF, shift)
-     - +7.2 ps (FF)
+     - +6.1 ps (FF, func and shift)
+     - +7.2 ps (FF, func), +8.1 ps (FF, shift)
    * - hold buffers
-     - 5.00% (4,121 buffers, 348.8 um2)
+     - 4.99% (4,089 buffers, 346.2 um2)
      - 4.32%
    * - SLVT
-     - 0.36%
+     - 0.52%
      - 0.27%
    * - core_clk skew and insertion at SS
-     - 48.7 and 289.1 ps
+     - 42.5 and 290.3 ps
      - 42.6 and 288.2 ps
    * - skew, other domains at SS (sdi, frl, ring)
-     - 10.7, 3.0, 3.3 ps
+     - 10.4, 5.3, 3.4 ps
      - 8.2, 1.8, 3.0 ps
    * - shift clock window
-     - 45 ps
+     - 48 ps
      - 52 ps
-   * - static drop, VDD
-     - 1.65% (VSS 1.45%), estimate
-     - 1.74%
+   * - static drop, VDD and VSS
+     - 1.66% and 1.62%, estimate
+     - 1.74% and 1.49%
    * - power at the workload
-     - 56.9 mW, estimate
+     - 56.8 mW, estimate
      - 49.6 mW
+   * - clock power at the workload
+     - 4.89 mW
+     - 3.87 mW
    * - read to lane FIFO write
      - 9 cycles (6.75 ns), RTL and routed
-     - 9 cycles
+     - 9 cycles (8.47 ns)
    * - SDI-to-FRL delay spread
      - 0.78 frl_clk cycles
      - 0.83
+   * - core reset fan-out against its bound at SS
+     - +129.9 ps of 750 (r35, r36)
+     - +174.5 ps of 941
    * - placed cells
-     - 43,390
+     - 43,093
      - 43,126
+
+.. figure:: ../runs/r36-fast-layout.png
+
+   The grade's final layout (run r36), without its wires: ingress blue in
+   the west band, deskew teal, raster green, packer orange, staging violet,
+   lane FIFO and egress red, ring node and control brown, hold buffers dark
+   grey. Drawn by ``flow/frl_bridge/picture.py`` (``make GRADE=fast
+   picture``).
 
 Budgets
 -------

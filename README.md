@@ -8,61 +8,83 @@ chroma to 4:2:0, and sends it east as 18-bit characters with RS(255,251)
 parity on four FRL lanes. A register ring on the north edge configures it and
 loads its InfoFrames. The core clock is 1.0625 GHz, and the block holds
 43,126 placed cells, 897 of them spare cells (three of which release 1.3's
-fix uses), and six SRAM macros.
+fix uses), and six SRAM macros. A second speed grade of the same function
+runs the core clock at 1.3333 GHz in the same outline.
 
 ![Placed layout: macros outlined, registers coloured by unit, spare groups in magenta, pins in red](doc/layout.png)
 
-The picture shows the final layout without its wires. Registers are coloured
+The picture shows release 1.3's final layout without its wires. Registers are coloured
 by unit: ingress blue, deskew teal, raster green, packer orange, staging
 violet, lane FIFO and egress red, ring node and control brown, hold buffers
 dark grey. The 39 spare groups are the short magenta bars. Other logic is
 light grey, and the pins are red ticks on the edges. The core_clk tree is
-drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree).
+drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree), and the 1.33 GHz
+grade's layout in [runs/r36-fast-signoff.rst](runs/r36-fast-signoff.rst).
 
-**Release 1.3** is commit 031b670. It is release 1.2's layout with a
-metal-only fix of two register-ring defects, made with spare cells
-([Changes in release 1.3](#changes-in-release-13)). `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of it beside the locked
-limits (run r30) gave SIGNOFF PASS for release 1.2's layout, with the
-frozen check against release 1.1, and for the fix, with its own frozen
-check against release 1.2, and every one of the project's own checks
-passed on both. The commits after 031b670 change no part of either layout.
+**Release 1.4** holds two speed grades of this block for the same place in
+the chip floorplan: release 1.3, at 1.0625 GHz, as released, and the
+1.33 GHz grade (`frl_bridge_fast`), release 1.3's function laid out anew
+with core_clk at 750 ps ([Changes in release 1.4](#changes-in-release-14)).
+The grade's sign-off run r36 gave SIGNOFF PASS with every one of its own
+checks, its figures recorded in `runs/signoff.csv`.
 
-**Release 1.2** is commit a7ced5d (run r26), and stays the base of the fix:
-`make` still rebuilds its layout byte for byte, and the fix starts only
-from a final DEF with release 1.2's hash (`eco/status_fix/base.sha256`).
-**Release 1.1** is commit 8c58e25 (run r16) and **release 1.0** commit
-92068af (run r11). `make release-1.2`, `make release-base` (1.1) and
-`make release-1.0` rebuild each one's final layout from its commit in
-`build/release-<n>/`, checked against the hash of the DEF taken at its
-release.
-
-**The 1.33 GHz grade** (`frl_bridge_fast`) is work in progress. It is
-release 1.3's function with core_clk at 750 ps, synthesized and laid out
-anew by the same scripts (`make GRADE=fast`) for release 1.3's place in the
-chip floorplan: the same die, pins, pin order, M9 supply pins, bump points
-and macro places. Its first full pass, `make signoff` on commit 23d4e5d
-(run r33), gave SIGNOFF PASS for the grade (29 checks, its record row
-written by that run) beside SIGNOFF PASS for release 1.2's layout and for
-the fix, and every own check passed on all three
-([runs/r33-fast-first-pass.rst](runs/r33-fast-first-pass.rst)). Closed so
-far: the bench and the check benches at 750 ps, the grade's floorplan in
-release 1.3's die (51.99%, 52.28% with its spares), its own trunk and spare
-lists, the path groups of the plan (all met at placement, r32), power
-(56.9 mW) and the static drop (1.65% on VDD after four M8 strap pairs were
-added, 2.11% before). Open: the closing work and the release once the bench
-is locked, and the planned buffer tree of the core reset fan-out, which was
-not built because the fan-out meets its 750 ps bound by 107 ps with
-repair's buffers. Release 1.3 stays the released design. The grade's
-figures are in [doc/plan.rst](doc/plan.rst) (Speed grade at 1.33 GHz).
+**Release 1.3** is commit 031b670 (run r30). It is release 1.2's layout
+with a metal-only fix of two register-ring defects, made with spare cells
+([Changes in release 1.3](#changes-in-release-13)). `make signoff` still
+rebuilds release 1.2's layout and the fix byte for byte and signs off
+both. **Release 1.2** is commit a7ced5d (run r26), and stays the base of
+the fix: the fix starts only from a final DEF with release 1.2's hash
+(`eco/status_fix/base.sha256`). **Release 1.1** is commit 8c58e25 (run r16)
+and **release 1.0** commit 92068af (run r11). `make release-1.2`, `make
+release-base` (1.1) and `make release-1.0` rebuild each one's final layout
+from its commit in `build/release-<n>/`, checked against the hash of the
+DEF taken at its release.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and
 pin orders are in [doc/interface.rst](doc/interface.rst), the review of the
 plan and the analysis of the surviving mutants are in
 [doc/design_review.rst](doc/design_review.rst), the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst) and the
-one-page hand-off note is [doc/handoff.rst](doc/handoff.rst). The runs that
-decided something are in [runs/](runs/README.rst).
+one-page hand-off note for both grades is [doc/handoff.rst](doc/handoff.rst).
+The runs that decided something are in [runs/](runs/README.rst). The tools
+that run each step are listed in [tools/README.rst](tools/README.rst).
+
+## Changes in release 1.4
+
+The 1.33 GHz grade runs core_clk at 1.3333 GHz (750 ps, 22.5 ps of setup
+uncertainty) for a chip whose system PLL runs faster. It is release 1.3's
+RTL, the status fix's patch applied, synthesized whole at 750 ps with LVT
+and SLVT and laid out by the same scripts as release 1.2 with the settings
+of `grades/fast/grade.mk` (`make GRADE=fast`, in `build/fast/`):
+
+- **Equal to release 1.3**: the die and core, the 576 signal pins and
+  their order, the LEF, the M9 supply pins and the bump points, the six
+  macros' places and orientations, the function, the other three clocks,
+  the port budgets, the register ring and the scan shift clock. The
+  sign-off frozen check holds ports, pins, pin order and outline to release
+  1.3's final DEF, and `make GRADE=fast grade-abstract-check` finds the LEF
+  and the pin files equal.
+- **Different**: core_clk and the constraints that follow its period
+  (`constraints/fast/`), the Liberty, netlist, SPEF, SDC, GDS and spare
+  list (named `frl_bridge_fast*`, around the same cell frl_bridge), power
+  (56.8 mW against 49.6) and the static drop (1.66% on VDD against
+  1.74%), placed cells (43,093 against 43,126), and the shift clock window
+  (48 ps against 52).
+- **Grid**: four VDD and four VSS M8 straps more, halfway between release
+  1.3's, inside the core, because the east edge read 2.11% of drop with
+  release 1.3's grid (r32). The M9 straps and the bumps are unchanged.
+- **Placement**: each link's ingress FIFO is held to its quarter of the
+  west band during global placement, which gave 42.5 ps of core_clk skew
+  against 48.7 ps with the placer's own placement (r34).
+- **Lists**: the grade's own core_clk trunk (`trunk/fast/core_clk.txt`, ten
+  register taps) and spare list (`spares/fast/spares.txt`, 39 groups),
+  from the generators of release 1.2.
+- **Core reset fan-out**: measured on the final layout and left to the
+  buffering of synthesis and repair, since it keeps more margin than the
+  rest of core_clk (`make GRADE=fast reset-fanout`, r35).
+- **Released layout**: `grades/fast/final.sha256` holds the grade's final
+  DEF hash, and `make GRADE=fast grade-final-check` rebuilds and compares
+  it, so that a later fix starts from the released grade.
 
 ## Changes in release 1.3
 
@@ -138,43 +160,44 @@ core_clk to 79.1 ps of skew and FF hold to +2.9 ps
 
 ## Targets and results
 
-Every figure of release 1.3 (the fix) and of release 1.2's layout comes
-from release run r30 (commit 031b670), which signs off both, unless the row
-names another source. Release 1.2's figures are those of its own release
-run r26 as well, since r30 rebuilt its layout byte for byte.
+Release 1.3's figures come from its release run r30 (commit 031b670), and
+release 1.2's layout gives the same ones but where the fix changes them
+(function, metal-only rows). The 1.33 GHz grade's come from its sign-off
+run r36 and its own checks in that run, unless the row names another run.
 
-| Target | Limit | Release 1.3 (fix) | Release 1.2 | Source |
+| Target | Limit | Release 1.3, r30 | 1.33 GHz grade, r36 | Source |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk, 941 ps period) | +167.1 ps | sign-off slack |
-| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.2 ps (FF, func), +8.1 ps (FF, shift) | same | sign-off slack |
-| Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | same | `make hold-share` |
-| Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | same | `make clock-tree`, `make status-fix-checks` |
-| Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | same | `make clock-tree`, `make status-fix-checks` |
-| SLVT share | at most 32% of instances | 0.27% | same | `make slvt-share` |
-| Starting utilization | 52% | 51.95%, 52.24% with the spares (54.83% routed) | same | `make check-floorplan`, sign-off placement |
-| Outline | 2:1, long axis west to east | 246.24 x 123.12 um die | same | `make check-floorplan`, sign-off goals, frozen |
-| Pin orders | written, placed exactly | 576 pins at their positions in `pins/`, LEF and pin files equal to release 1.2's | same | `make check-floorplan`, `make status-fix-abstract-check` |
-| Static IR drop | 2% per rail, 3 mW per macro | 1.74% VDD, 1.49% VSS (estimate) | same | sign-off ir |
-| Read to lane FIFO write | at most 10 core cycles | 9, RTL and routed netlist | 9 | `make latency latency-routed`, `make status-fix-checks` |
-| SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | 0.83 | same |
-| Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | 2,385.2 | bench workload |
-| Signal routing | M1 to M7 | M2 to M7, the changed nets on M2 and M3, 0 violations | M2 to M7 | sign-off routing |
+| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk at 941 ps) | +75.5 ps (core_clk at 750 ps) | sign-off slack |
+| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.2 ps (FF, func), +8.1 ps (FF, shift) | +6.1 ps (FF, func), +6.1 ps (FF, shift) | sign-off slack |
+| Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | 4.99% (4,089 buffers, 346.2 um2) | `make hold-share` |
+| Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | 42.5 ps (core_clk, SS) | `make clock-tree` |
+| Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | 290.3 ps (core_clk, SS) | `make clock-tree` |
+| SLVT share | at most 32% of instances | 0.27% | 0.52% | `make slvt-share` |
+| Starting utilization | 52% | 51.95%, 52.24% with the spares | 51.99%, 52.29% with the spares | `make check-floorplan` |
+| Outline | 2:1, long axis west to east | 246.24 x 123.12 um die | the same die | `make check-floorplan`, sign-off goals, frozen |
+| Pin orders | written, placed exactly | 576 pins at their positions in `pins/`, LEF and pin files equal to release 1.2's | the same pins, LEF and pin files equal to release 1.3's | `make check-floorplan`, `status-fix-abstract-check`, `grade-abstract-check` |
+| Static IR drop | 2% per rail, 3 mW per macro | 1.74% VDD, 1.49% VSS (estimate) | 1.66% VDD, 1.62% VSS (estimate) | sign-off ir |
+| Read to lane FIFO write | at most 10 core cycles | 9 (8.47 ns), RTL and routed netlist | 9 (6.75 ns), RTL and routed netlist | `make latency latency-routed` |
+| SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | spread 0.78 cycles, RTL and routed netlist | same |
+| Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | 2,385.2 Mpixel/s | bench workload |
+| Signal routing | M1 to M7 | M2 to M7, the fix's nets on M2 and M3, 0 violations | M2 to M7, 0 violations | sign-off routing |
 | DRC, LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | same | sign-off coverage, mutants |
-| Function against the base | as intended | release 1.2 with only the 541 registers of the two fixed cones changed | release 1.1's, 0 changes | sign-off frozen |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | sign-off coverage, mutants |
+| Function | as intended | release 1.2 with only the 541 registers of the two fixed cones changed | release 1.3's RTL, proved equal to the netlist | sign-off frozen, equiv |
 | Metal-only fix | no cell added, removed, moved or resized | 0, 0, 0, 0; 7 nets rerouted of 7 unrouted; V3 to M9 unchanged | - | sign-off frozen, goals |
-| Spare cells | at their places, tied, unloaded but those used | 897 cells in 39 groups, 3 used (g22) | 897, none used | `make check-spares`, `make status-fix-checks` |
-| No unknown control output after reset | none | none, RTL and routed netlist | none | `make xcheck xcheck-routed` |
-| Scan shift | every chain | 16 chains of 642 to 646 flops | same | `make scan-shift` |
-| Shift clock window | 29 ps or more (integration notes) | 52 ps (flow's parasitics) | 52 ps, 54 ps on sign-off's | `make shift-clock-window` |
-| Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | same | `make handoff-check`, `make status-fix-handoff-check` |
-| Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | same | sign-off placement |
+| Spare cells | at their places, tied, unloaded but those used | 897 cells in 39 groups, 3 used (g22) | 897 cells in 39 groups of its own, none used | `make check-spares` |
+| No unknown control output after reset | none | none, RTL and routed netlist | none, RTL and routed netlist | `make xcheck xcheck-routed` |
+| Scan shift | every chain | 16 chains of 642 to 646 flops | 16 chains of 642 to 646 flops | `make scan-shift` |
+| Shift clock window | 29 ps or more (integration notes) | 52 ps (flow's parasitics) | 48 ps (flow's parasitics) | `make shift-clock-window` |
+| Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | within 4.1 ps setup, 1.0 ps hold | `make handoff-check` |
+| Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | 43,093 plus six macros | sign-off placement |
+| Power at the workload | (for the drop) | 49.6 mW (estimate) | 56.8 mW (estimate) | sign-off power |
 
 The requirements planned about 50,000 placed instances. At four pixels a
 cycle, the only value that the quad mapping takes, synthesis gives 36,309
-cells, and [doc/plan.rst](doc/plan.rst) (Size) corrects the planned size to
-about 43,000 placed instances from the count by unit. No logic is added to
-reach the earlier figure.
+cells (35,540 for the grade), and [doc/plan.rst](doc/plan.rst) (Size)
+corrects the planned size to about 43,000 placed instances from the count
+by unit. No logic is added to reach the earlier figure.
 
 ### Clock trees
 
@@ -208,7 +231,22 @@ u_rb1 18.2 and 15.6, u_rb2 14.2 and 11.3, u_rb3 17.3 and 13.8, u_stage0
 is 3.87 mW against 3.11 mW in release 1.1 (sign-off power, typical corner);
 total power is 49.6 mW against 48.9 mW (estimate, typical-only macro views).
 
-The project's own aims for this release: core_clk skew at most 60 ps at
+The 1.33 GHz grade's trees, measured the same way on its final layout
+(run r36), with release 1.3's figures in brackets:
+
+| Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
+|---|---|---|---|---|---|---|
+| core_clk | 42.5 (42.6) | 34.9 (29.7) | 30.3 (24.9) | 290.3 (288.2) | 213.2 (207.6) | 170.3 (165.1) |
+| sdi_clk | 10.4 (8.2) | 7.2 (7.0) | 7.0 (10.8) | 169.3 (195.7) | 120.5 (139.7) | 94.6 (111.9) |
+| frl_clk | 5.3 (1.8) | 4.4 (1.9) | 4.5 (2.1) | 174.2 (161.2) | 123.3 (113.8) | 95.8 (88.2) |
+| ring_clk | 3.4 (3.0) | 3.9 (3.2) | 4.5 (3.3) | 162.7 (170.3) | 116.9 (122.1) | 92.0 (95.7) |
+
+The grade's core_clk skew at SS meets release 1.2's 42.6 ps, its aim, and
+its insertion misses release 1.2's 288.2 ps by 2.1 ps. Its clock power is
+4.89 mW at the workload, 26% over release 1.2's 3.87 mW for a clock 25%
+faster.
+
+The project's own aims for release 1.2: core_clk skew at most 60 ps at
 SS, TT and FF and insertion at most 300 ps at SS, hold at FF at least +5 ps
 in both modes, hold buffers at most 4.7%, setup at least +150 ps and the
 shift clock window at least 29 ps are met. Clock power at most 10% over
@@ -219,7 +257,11 @@ best of the designs tried, 3.86 mW).
 
 ## Closed and open
 
-Closed in release 1.3: the command lost during a core reset and the
+Closed in release 1.4: the 1.33 GHz grade, with the bench at 750 ps, its
+floorplan in release 1.3's die, its grid, its placement with the ingress
+FIFOs in the west band (r34), its own trunk and spare lists, the core reset
+fan-out measured and the planned tree shown unneeded (r35), hand-off views
+named after the grade, and its final DEF hash. Closed in release 1.3: the command lost during a core reset and the
 UNDERFLOW bit that a clear could hide, as a metal-only fix with spare cells
 and its own sign-off, and the specification's silent cases of the register
 ring, with bench checks. Closed in release 1.2: the other three trees no worse than release 1.1 at
@@ -243,10 +285,11 @@ lane FIFO empty in the runs tried (2 to 10 did), so the text says that 2 to
 between the two byte writes is confirmed by a run outside the bench only,
 because whether a line pair is released in between depends on timing.
 
-Missed in release 1.2 and still open in release 1.3, listed with the cause in
-[runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
+Missed in release 1.2 and still open in releases 1.3 and 1.4, listed with
+the cause in [runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
 
-- Clock power is 24% over release 1.1's, against the aim of 10%.
+- Clock power is 24% over release 1.1's, against the aim of 10%. The
+  grade's is 26% over release 1.2's for a clock 25% faster.
 - Below one tap the tree builder chose one level of leaves on one placement
   and two on the other, so those 278 registers move by 11.6 ps between
   placements, inside the window ([runs/r20-two-placements.rst](runs/r20-two-placements.rst)).
@@ -257,9 +300,15 @@ block cannot settle them alone:
 - The sink must accept line pairs as quads in column order. The fixed
   1,024-pixel buffers cannot hold a line while the line before it is sent.
 - The chip's test patterns must pulse one clock port per capture cycle, and
-  shift must hold the four clock ports within 52 ps of each other. Sign-off
-  does not time capture.
-- The chip's own IR drop adds to the block's 1.74%.
+  shift must hold the four clock ports within 52 ps of each other, 48 ps
+  for the 1.33 GHz grade. Sign-off does not time capture.
+- The chip's own IR drop adds to the block's 1.74% (1.66% in the grade).
+- The grade is signed off at 750 ps alone; the chip's PLL must keep its
+  jitter within the 22.5 ps of setup uncertainty.
+
+The mutants that survive the bench are the same five in release 1.3 and the
+grade (3, 9, 15, 24 and 107); each is analysed in
+[doc/design_review.rst](doc/design_review.rst) (Mutant survivors).
 
 ## Building
 
@@ -282,6 +331,9 @@ layout, simulation and equivalence tools that
 | `make fast`, `make fast-signoff` | the grade's layout and hand-off views; with its sign-off run and own checks |
 | `make GRADE=fast path-groups` | the worst path of each planned path group at SS (`PATH_GROUPS_DEF` and `CHECK_SPEF` for a routed layout) |
 | `make GRADE=fast grade-abstract-check` | the grade's LEF and pin files against release 1.3's |
+| `make GRADE=fast grade-final-check` | rebuild the grade's final DEF where stale and check it against `grades/fast/final.sha256` |
+| `make GRADE=fast reset-fanout` | the core reset fan-out: its bound at SS, setup and hold through its tree beside every other core_clk path, its leaf spread and depth ([runs/r35-fast-reset-fanout.rst](runs/r35-fast-reset-fanout.rst)) |
+| `make GRADE=fast route-estimate` | a plain global route of a stage (`ROUTE_ESTIMATE_DB`), to compare placements; `INGRESS_BAND=1` with its own `LAYOUT_DIR` places a trial as in [runs/r34-fast-ingress-band.rst](runs/r34-fast-ingress-band.rst) |
 | `make latency`, `make xcheck`, `make scan-shift` | the project's own simulations |
 | `make shift-clock-window`, `make handoff-check` | the shift clock balance and the hand-off views, timed as a chip would |
 | `make pins`, `make pins-check` | write or check the pin lists |
@@ -305,5 +357,7 @@ four-state simulation after reset, the scan shift through all 16 chains,
 skew and insertion per domain, the SLVT and hold-buffer shares, the
 floorplan, pin and scan targets, the spare cells, the core_clk trunk list,
 the bump feed points, the shift clock window, the hand-off views and the
-staging clock gate proof, and for the fix its clock trees against release
-1.2's and its LEF and pin files against release 1.2's.
+staging clock gate proof, for the fix its clock trees against release
+1.2's and its LEF and pin files against release 1.2's, and for the grade
+its LEF and pin files against release 1.3's, its final DEF hash and the
+core reset fan-out.
