@@ -14,7 +14,8 @@ from the review of its first full pass. The column "Covered
 by" names the testbench run (``+test=NAME``) or flow step for the row, and
 the last column gives its result on release run r30 of release 1.3
 (``runs/r30-release.rst``), which signs off release 1.2's layout and the
-fix, or for rows 32 to 38 on the grade's runs r31 to r36.
+fix, or for rows 32 to 38 on the grade's runs r31 to r36, which release
+run r37 of release 1.4 repeated (``runs/r37-release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -25,9 +25,12 @@ in the chip floorplan:
   release 1.3's RTL, fix included, synthesized and laid out anew for
   750 ps.
 
-Release 1.3's figures below come from its release run r30, and the grade's
-from its sign-off run r36, each a SIGNOFF PASS with every one of the
-project's own checks passing.
+Release 1.4 is commit 41129a2. Its release run r37, a ``make signoff``
+with ``--release`` from a clean checkout, gave SIGNOFF PASS for release
+1.2's layout, for release 1.3 and for the grade, with every one of the
+project's own checks passing on all three and no open item. Each layout
+rebuilt byte for byte, so release 1.3's figures below are those of its
+release run r30 and the grade's those of its sign-off run r36.
 
 The grade beside release 1.3
 ----------------------------

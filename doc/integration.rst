@@ -120,12 +120,11 @@ clock of 100 MHz are those of release 1.3. To take it in place of release
      - 48 ps
 
 The 22.5 ps of setup uncertainty is 3% of the period and is the whole
-allowance for the clock source at the core_clk pin. The PLL's cycle-to-cycle
-jitter, peak, together with any duty-cycle or distribution error ahead of the
-pin, must stay within it. Hold uncertainty is 8 ps in both grades. The chip's
-PLL must deliver 1.3333 GHz with that jitter; the block's timing, bench and
-power are signed off at 750 ps only, and nothing was run between the two
-grades' periods.
+allowance for the clock source at the core_clk pin. The PLL's peak
+cycle-to-cycle jitter, together with any error that the chip's clock
+distribution adds ahead of the pin, must stay within it. Hold uncertainty
+is 8 ps in both grades. The grade's timing, bench and power are signed off
+at 750 ps only, and no period between the two grades' was run.
 
 The grade draws 56.8 mW at the workload (run r36): 40.3 mW in the six
 macros, whose clocks are not gated and scale with the frequency, 4.9 mW in

@@ -1139,8 +1139,9 @@ faster. It has release 1.3's function and takes release 1.3's place in the
 chip floorplan, so its die, core, signal pins, pin order, M9 supply pins,
 bump points and macro places are those of release 1.3. Every other target
 of this specification holds for it unchanged. The grade is part of
-release 1.4, beside release 1.3, and its figures below come from its
-sign-off run r36 unless a row names another run.
+release 1.4 (commit 41129a2, release run r37), beside release 1.3, and its
+figures below come from its sign-off run r36, which r37 repeated, unless a
+row names another run.
 
 Because the raster sets the pixel rate, the faster clock gives the core
 more idle cycles and changes no data rate. Sizes counted in cycles stay as

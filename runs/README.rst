@@ -429,6 +429,17 @@ file.
      - 43,093
      - 6,936.6
      - ``r36-fast-signoff.rst``
+   * - r37
+     - 41129a2
+     - release 1.4: release 1.2's layout, the fix and the 1.33 GHz grade, ``--release``, clean clone, SIGNOFF PASS for all three
+     - 167.1 (release 1.3), 75.5 (grade, 750 ps)
+     - 0
+     - 7.2 (release 1.3), 6.1 (grade)
+     - 0
+     - 0 judged
+     - 43,126; 43,093
+     - 6,899.6; 6,936.6
+     - ``r37-release.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

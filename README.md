@@ -21,12 +21,17 @@ light grey, and the pins are red ticks on the edges. The core_clk tree is
 drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree), and the 1.33 GHz
 grade's layout in [runs/r36-fast-signoff.rst](runs/r36-fast-signoff.rst).
 
-**Release 1.4** holds two speed grades of this block for the same place in
-the chip floorplan: release 1.3, at 1.0625 GHz, as released, and the
-1.33 GHz grade (`frl_bridge_fast`), release 1.3's function laid out anew
-with core_clk at 750 ps ([Changes in release 1.4](#changes-in-release-14)).
-The grade's sign-off run r36 gave SIGNOFF PASS with every one of its own
-checks, its figures recorded in `runs/signoff.csv`.
+**Release 1.4** is commit 41129a2. It holds two speed grades of this block
+for the same place in the chip floorplan: release 1.3, at 1.0625 GHz, as
+released, and the 1.33 GHz grade (`frl_bridge_fast`), release 1.3's
+function laid out anew with core_clk at 750 ps ([Changes in release
+1.4](#changes-in-release-14)). `make signoff SIGNOFF_FLAGS=--release
+FAST_SIGNOFF_FLAGS=--release` from a clean checkout of it beside the locked
+limits (run r37, 1 h 58 min) gave SIGNOFF PASS for release 1.2's layout,
+for the fix and for the grade, with nothing open, and every one of the
+project's own checks passed on all three
+([runs/r37-release.rst](runs/r37-release.rst)). The commits after 41129a2
+change no part of any layout.
 
 **Release 1.3** is commit 031b670 (run r30). It is release 1.2's layout
 with a metal-only fix of two register-ring defects, made with spare cells
@@ -164,6 +169,8 @@ Release 1.3's figures come from its release run r30 (commit 031b670), and
 release 1.2's layout gives the same ones but where the fix changes them
 (function, metal-only rows). The 1.33 GHz grade's come from its sign-off
 run r36 and its own checks in that run, unless the row names another run.
+Release run r37 rebuilt all three layouts byte for byte and repeated every
+figure.
 
 | Target | Limit | Release 1.3, r30 | 1.33 GHz grade, r36 | Source |
 |---|---|---|---|---|
