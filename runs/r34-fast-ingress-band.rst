@@ -38,10 +38,9 @@ script; the third is commit ba5f19d.
    (AO32) and read multiplexers east of u_rb0, since the band at the
    placer's 0.55 density could not hold them beside the registers. At the
    clock stage 7,874 nets crossed x = 36 um, and global routing stopped on
-   overflow::
-
-       [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 729% near (36.5, 94.6) um.
-       [WARNING GRT-1285] 7454 nets must cross the edge of the area from (0.0, 0.0) to (35.9, 123.1) um, but at these settings the router counts 2744 tracks across it
+   overflow. The router reported 17% of the die over what detailed routing
+   can fill, up to 729% at (36.5, 94.6) um beside u_rb0, and 7,454 nets
+   that had to cross the band's edge over 2,744 tracks.
 
 2. **Registers and the gates between them, regions through
    legalization.** A gate joins a link when every gate or register that
