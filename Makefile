@@ -119,10 +119,20 @@ signoff: gds handoff release-base status-fix fast
 # Sign-off of the status fix alone
 # The fix's own checks judge its views after the command, whose slacks the
 # hand-off check compares with.
-FIX_OWN_CHECKS := status-fix-checks status-fix-abstract-check status-fix-handoff-check
+FIX_OWN_CHECKS := status-fix-final-check status-fix-checks status-fix-abstract-check status-fix-handoff-check
 
-.PHONY: status-fix status-fix-signoff status-fix-signoff-run
-status-fix: status-fix-synth metal-eco-status-fix status-fix-handoff
+.PHONY: status-fix status-fix-signoff status-fix-signoff-run status-fix-final-check
+status-fix: status-fix-synth metal-eco-status-fix status-fix-final-check status-fix-handoff
+
+# The released fix's final DEF
+# Release 1.3 is the base of later work, so its layout must rebuild to the
+# hash taken at its release, as the grade's does.
+FIX_FINAL_HASH := eco/status_fix/final.sha256
+
+status-fix-final-check: metal-eco-status-fix
+	@sed 's|  .*|  $(FIX_LAYOUT)/6_final.def|' $(FIX_FINAL_HASH) | sha256sum --check --quiet \
+	    && echo "status-fix-final-check: $(FIX_LAYOUT)/6_final.def matches $(FIX_FINAL_HASH)" \
+	    || { echo "status-fix-final-check: $(FIX_LAYOUT)/6_final.def differs from $(FIX_FINAL_HASH)"; exit 1; }
 
 status-fix-signoff: status-fix status-fix-signoff-run
 
