@@ -179,6 +179,41 @@ fast-signoff-run:
 	else echo "1.33 GHz grade: failures above"; fi; \
 	exit $$status
 
+# The power-recovery revision
+# Built and judged like the grade, by a sub-make with GRADE=lp and the
+# settings of grades/lp/grade.mk, from the status fix's final DEF as its
+# frozen start. Until the revision is closed, an own check that fails is
+# open where tb/pending lists it under frl_bridge_lp/CHECK.
+LP              := $(MAKE) --no-print-directory GRADE=lp
+LP_CONFIG       := signoff/$(TOP)_lp.toml
+LP_OWN_CHECKS   := lp-design-check check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree \
+                   slvt-share hold-share latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window \
+                   handoff-check grade-abstract-check gating-checks macro-lead lp-gate-proof lp-gate-proof-negative \
+                   gate-count-routed gate-count-held-open
+LP_CHECK_LOGS   := $(BUILD_ROOT)/lp/checks/own
+
+.PHONY: lp lp-signoff lp-signoff-run
+
+lp: status-fix
+	$(LP) gds handoff
+
+lp-signoff: lp lp-signoff-run
+
+lp-signoff-run:
+	@mkdir -p $(LP_CHECK_LOGS)
+	@status=0; \
+	signoff run $(LP_CONFIG) -j $(THREADS) $(LP_SIGNOFF_FLAGS) || status=1; \
+	for check in $(LP_OWN_CHECKS); do \
+	    $(LP) -k $$check CHECK_SPEF=$(BUILD_ROOT)/lp/layout/6_final.spef > $(LP_CHECK_LOGS)/$$check.log 2>&1; \
+	    result=$$?; grep -v '^make' $(LP_CHECK_LOGS)/$$check.log; \
+	    if [ $$result = 0 ]; then echo "lp: $$check passed"; \
+	    elif grep -q "^$(TOP)_lp/$$check " tb/pending 2>/dev/null; then echo "lp: $$check failed, open in tb/pending"; \
+	    else echo "lp: $$check FAILED"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "power-recovery revision: command passed or open, own checks passed or open"; \
+	else echo "power-recovery revision: failures above"; fi; \
+	exit $$status
+
 # The grade's design list is the status fix's with the grade's core period
 grade-design-check: $(FIX_SRC)/applied
 	@test -n "$(GRADE_DESIGN)" || { echo "grade-design-check: run with GRADE set"; exit 1; }
@@ -269,6 +304,48 @@ $(FIX_SRC)/applied: $(FIX_SRC)/inputs.stamp
 
 # The patched copies, which the 1.33 GHz grade synthesizes
 $(FIX_RTL_FILES): $(FIX_SRC)/applied ;
+
+# Power-recovery revision
+# The revision's clock gates are a patch of their own, applied to a copy of
+# rtl/ and tb/ after the status fix's patches. Its design list is the fix's
+# with the copies' paths and the model of the larger clock gate cell.
+LP_DIR        := $(BUILD_ROOT)/lp
+LP_SRC        := $(LP_DIR)/src
+LP_PATCH      := grades/lp/rtl.patch
+LP_RTL_FILES   = $(addprefix $(LP_SRC)/,$(MAIN_RTL_FILES))
+LP_CELL_MODEL := grades/lp/models/icg_x4_model.sv
+
+.PHONY: lp-sources lp-design-check
+
+lp-sources: $(LP_SRC)/applied
+
+$(LP_SRC)/inputs.stamp: $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(FIX_PATCHES) $(LP_PATCH) \
+                        eco/status_fix/design.json grades/lp/design.json FORCE
+	$(stamp)
+
+$(LP_SRC)/applied: $(LP_SRC)/inputs.stamp
+	@rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
+	@cp -r rtl tb $(LP_SRC)/
+	@for patch in $(FIX_PATCHES) $(LP_PATCH); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $$patch \
+	        || { echo "revision: $$patch does not apply"; exit 1; }; \
+	    echo "revision: applied $$patch"; \
+	done
+	@$(MAKE) --no-print-directory lp-design-check
+	@touch $@
+
+$(LP_RTL_FILES): $(LP_SRC)/applied ;
+
+lp-design-check:
+	@python3 -c 'import json, sys; \
+	    fix = json.load(open("eco/status_fix/design.json")); lp = json.load(open("grades/lp/design.json")); \
+	    move = lambda path: path.replace("$(FIX_SRC)/", "$(LP_SRC)/"); \
+	    fix["files"] = [move(path) for path in fix["files"]]; \
+	    bench = [move(path) for path in fix["bench"]["files"]]; \
+	    model = [index for index, path in enumerate(bench) if path.endswith("/icg_model.sv")]; \
+	    fix["bench"]["files"] = bench[:model[0] + 1] + ["$(LP_CELL_MODEL)"] + bench[model[0] + 1:]; \
+	    sys.exit(0 if fix == lp else "lp-design-check: grades/lp/design.json is not the status fix list on the revision")'
+	@echo "lp-design-check: grades/lp/design.json is the status fix's design list on the revision's sources"
 
 # Synthesis of the patched RTL, the netlist that equivalence compares with
 status-fix-synth: $(FIX_SRC)/applied

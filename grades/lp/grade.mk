@@ -1,0 +1,28 @@
+# frl_bridge_lp, the power-recovery revision of the 1.0625 GHz block
+
+# Function
+# Release 1.3's RTL with clock gates on the macros and the idle core_clk
+# banks: the status fix's patch and then the revision's, applied to a copy
+RTL_FILES = $(LP_RTL_FILES)
+
+# Clock and constraints of release 1.3
+CONSTRAINTS_DIR := constraints
+CORE_PERIOD_PS  := 941.176
+
+# Die, core and grid of release 1.3, which the revision replaces in the
+# chip floorplan
+FLOORPLAN_DIE := 246.24 123.12
+GRID_M8_PAIRS := 0
+INGRESS_BAND  := 0
+
+# Lists derived from the revision's own placement
+TRUNK_LIST := trunk/lp/core_clk.txt
+SPARE_LIST := spares/lp/spares.txt
+
+# Hand-off files named after the revision, around the same cell frl_bridge
+HANDOFF_NAME := frl_bridge_lp
+
+# Sign-off
+GRADE_DESIGN   := grades/lp/design.json
+SIGNOFF_CONFIG := signoff/frl_bridge_lp.toml
+SIGNOFF_DIR    := build/signoff/frl_bridge_lp
