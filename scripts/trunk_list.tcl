@@ -52,6 +52,28 @@ set gate_taps {
   u_staging.u_clock_gate.u_icg root BUFx8_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   u_packer.u_clock_gate.u_icg  root BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 }
+# Bank gates of the power-recovery revision, each fed by the gate tap whose
+# seed is nearest to it, and that tap from the hub
+set bank_gate_taps {
+  channel_a hub  62 64 BUFx8_ASAP7_75t_L -
+  channel_b hub 116 50 BUFx8_ASAP7_75t_L -
+  column    hub 152 70 BUFx8_ASAP7_75t_L -
+  lanes     hub 225 60 BUFx8_ASAP7_75t_L -
+}
+
+# Clock gates by kind, with the number of each that a design holds
+# Release 1.2 and the 1.33 GHz grade gate the packer and staging alone and
+# clock the macros from buffers. The revision also gates each macro at its
+# clock pin and the banks below.
+set gate_kinds {
+  packer  {u_packer.u_clock_gate.u_icg}                  1 1
+  staging {u_staging.u_clock_gate.u_icg}                 1 1
+  macro   {u_rb?.u_clock_gate.u_icg u_stage?.u_clock_gate.u_icg} 0 6
+  deskew  {u_deskew.g_link*.u_capture_gate.u_icg u_deskew.g_link*.u_write_gate.u_icg} 0 8
+  raster  {u_raster.g_read_data*.u_clock_gate.u_icg u_raster.g_quad*.u_clock_gate.u_icg} 0 8
+  lanes   {u_lanes.g_storage_group*.u_clock_gate.u_icg}  0 4
+}
+
 set macro_buffers {
   u_rb0.u_macro    west_a BUFx4_ASAP7_75t_L -
   u_rb2.u_macro    west_a BUFx4_ASAP7_75t_L -
@@ -73,9 +95,11 @@ set port [$block findBTerm core_clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   error "no core_clk port net"
 }
+# A gate whose output clocks a macro is that macro's gate.
 set ungated {}
 set gates [dict create]
 set macro_pins [dict create]
+set macro_gates [dict create]
 foreach iterm [[$port getNet] getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -83,19 +107,61 @@ foreach iterm [[$port getNet] getITerms] {
     dict set macro_pins [$inst getName] $iterm
   } elseif {[string match ICG* [$master getName]]} {
     set gated {}
+    set macro ""
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load isInputSignal]} {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro [$load getInst]
+        dict set macro_pins [$macro getName] $load
+      } elseif {[$load isInputSignal]} {
         lappend gated [center_of [$load getInst]]
       }
     }
-    dict set gates [$inst getName] $gated
+    if {$macro ne ""} {
+      dict set macro_gates [$macro getName] [$inst getName]
+    } else {
+      dict set gates [$inst getName] $gated
+    }
   } elseif {[$iterm isInputSignal]} {
     lappend ungated [center_of $inst]
   }
 }
-puts "trunk: [llength $ungated] ungated registers, [dict size $gates] clock gates, [dict size $macro_pins] macro clock pins"
-if {[dict size $gates] != 2 || [dict size $macro_pins] != 6} {
-  error "expected 2 clock gates and 6 macros on core_clk"
+puts "trunk: [llength $ungated] ungated registers, [dict size $gates] bank clock gates, [dict size $macro_pins] macro clock pins, [dict size $macro_gates] of them gated"
+
+# Check the gates against the kinds
+# Every gate must be of a known kind, and the design must hold either
+# release 1.2's gates or the revision's.
+set kind_counts [dict create]
+foreach gate [concat [dict keys $gates] [dict values $macro_gates]] {
+  set found ""
+  foreach {kind patterns release revision} $gate_kinds {
+    foreach pattern $patterns {
+      if {[string match $pattern $gate]} {
+        set found $kind
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "clock gate $gate is of no known kind"
+  }
+  dict incr kind_counts $found
+}
+set matches {}
+foreach column {release revision} offset {2 3} {
+  set equal 1
+  foreach {kind patterns release revision} $gate_kinds {
+    set expected [lindex [list $kind $patterns $release $revision] $offset]
+    set count [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+    if {$count != $expected} {
+      set equal 0
+    }
+  }
+  if {$equal} {
+    lappend matches $column
+  }
+}
+puts "trunk: clock gates by kind: $kind_counts"
+if {[llength $matches] != 1 || [dict size $macro_pins] != 6} {
+  error "expected on core_clk the clock gates of release 1.2 or of the revision, and 6 macros"
 }
 
 # Keep-outs: macros with their halo
@@ -246,8 +312,9 @@ foreach name $tap_names {
   entry tap core_clk_tap_$name $tap_master [list $x $y] $driver [dict get $tap_count $name]
 }
 
-# Put each clock gate at the mean of its registers, fed by a tap beside it
-dict for {gate points} $gates {
+# Put each bank gate at the mean of its registers, and each gate tap at the
+# mean of its gates
+proc mean_of {points} {
   set sx 0.0
   set sy 0.0
   foreach point $points {
@@ -255,7 +322,49 @@ dict for {gate points} $gates {
     set sy [expr {$sy + [lindex $point 1]}]
   }
   set count [llength $points]
-  set gate_xy [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+set bank_taps [dict create]
+dict for {gate points} $gates {
+  if {[lsearch -exact $gate_taps $gate] >= 0} {
+    continue
+  }
+  set gate_xy [mean_of $points]
+  set best ""
+  foreach {name driver x y master delay} $bank_gate_taps {
+    set distance [expr {abs($x - [lindex $gate_xy 0]) + abs($y - [lindex $gate_xy 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  dict lappend bank_taps $best [list $gate $gate_xy [llength $points]]
+}
+foreach {name driver x y master delay} $bank_gate_taps {
+  if {![dict exists $bank_taps $name]} {
+    continue
+  }
+  set tap_name core_clk_gate_$name
+  set points {}
+  foreach member [dict get $bank_taps $name] {
+    lappend points [lindex $member 1]
+  }
+  lassign [mean_of $points] tx ty
+  set tap_driver [delay_entry $tap_name $delay [list [expr {$tx - 1.5}] $ty] core_clk_$driver]
+  entry gatetap $tap_name $master [list $tx $ty] $tap_driver
+  foreach member [lsort -index 0 [dict get $bank_taps $name]] {
+    lassign $member gate gate_xy count
+    entry gate $gate - $gate_xy $tap_name $count
+  }
+}
+
+# Put each release gate at the mean of its registers, fed by a tap beside it
+dict for {gate points} $gates {
+  if {[lsearch -exact $gate_taps $gate] < 0} {
+    continue
+  }
+  set count [llength $points]
+  set gate_xy [mean_of $points]
   set unit [lindex [split $gate .] 0]
   set tap_name core_clk_gate_[string range $unit 2 end]
   foreach {name driver master delay} $gate_taps {
@@ -276,7 +385,11 @@ foreach {macro branch master delay} $macro_buffers {
   set unit [lindex [split $macro .] 0]
   set name core_clk_macro_[string range $unit 2 end]
   set driver [delay_entry $name $delay $point core_clk_$branch]
-  entry macro $name $master $point $driver $macro
+  if {[dict exists $macro_gates $macro]} {
+    entry macrogate [dict get $macro_gates $macro] - $point $driver $macro
+  } else {
+    entry macro $name $master $point $driver $macro
+  }
 }
 
 set file [open $::env(TRUNK_LIST) w]

@@ -54,13 +54,14 @@ set port_net [[$block findBTerm core_clk] getNet]
 set trunk_cells {}
 set taps {}
 set gates {}
+set macro_gates {}
 foreach line $trunk {
   lassign $line kind name master x y driver load
   set input_net [expr {$driver eq "core_clk" ? $port_net : [$block findNet ${driver}_out]}]
   if {$input_net eq "NULL"} {
     error "trunk entry $name: no net $driver"
   }
-  if {$kind eq "gate"} {
+  if {$kind eq "gate" || $kind eq "macrogate"} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "trunk entry $name: no such clock gate"
@@ -69,7 +70,23 @@ foreach line $trunk {
     $clock_pin disconnect
     $clock_pin connect $input_net
     place_at $inst $x $y
-    lappend gates $inst
+    if {$kind eq "gate"} {
+      lappend gates $inst
+      continue
+    }
+
+    # A macro's gate takes the place of its buffer and keeps its size
+    set macro [$block findInst $load]
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm getNet] ne [[$inst findITerm GCLK] getNet]} {
+          error "trunk entry $name: its output does not clock $load"
+        }
+        set macro_clock_name($macro) [$iterm getMTerm]
+      }
+    }
+    set_dont_touch [get_cells $name]
+    lappend macro_gates $inst
     continue
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -117,7 +134,7 @@ foreach iterm [$port_net getITerms] {
   $iterm connect $best
   incr moved
 }
-puts "clock: [llength $trunk_cells] trunk cells, [llength $gates] clock gates moved, $moved registers on [llength $taps] taps"
+puts "clock: [llength $trunk_cells] trunk cells, [llength $gates] clock gates moved, [llength $macro_gates] macro gates moved, $moved registers on [llength $taps] taps"
 
 # Legalize the trunk and fix it
 # The other trees' buffers are held while the trunk is legalized, so that
@@ -135,7 +152,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-foreach inst [concat $trunk_cells $gates] {
+foreach inst [concat $trunk_cells $gates $macro_gates] {
   $inst setPlacementStatus FIRM
 }
 set trunk_nets {}
@@ -143,7 +160,7 @@ foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
   lappend trunk_nets [[$inst findITerm Y] getNet]
 }
-foreach inst [concat $trunk_cells $gates] {
+foreach inst [concat $trunk_cells $gates $macro_gates] {
   set box [$inst getBBox]
   puts [format "clock: %-30s %-22s at %7.2f %7.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
@@ -226,7 +243,7 @@ proc macro_advance {macro corner} {
 # Report the trunk and the macro advances
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach inst [concat $trunk_cells $gates] {
+foreach inst [concat $trunk_cells $gates $macro_gates] {
   set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
   set pin [get_pins [$inst getName]/$out]
   puts [format "clock: %-30s out at %6.1f ps ss %6.1f ps ff" [$inst getName] [clock_arrival $pin ss] [clock_arrival $pin ff]]
