@@ -17,6 +17,25 @@ endef
 
 .PHONY: layout-checks slvt-share hold-share check-spares clock-tree clock-tree-ss clock-tree-tt clock-tree-ff
 
+# Setup at ss and hold at ff at the enable of every clock gate
+.PHONY: gating-checks gating-checks-ss gating-checks-ff
+gating-checks: gating-checks-ss gating-checks-ff
+
+gating-checks-ss gating-checks-ff: gating-checks-%:
+	$(call layout_check,gating_checks,CHECK_CORNER=$* CHECK_SDC="$(CHECK_SDC) $(CONSTRAINTS_DIR)/func_scan.sdc" CHECK_SPEF=$(CHECK_SPEF),gating_checks_$*)
+
+# Each macro's clock lead on the registers that drive its inputs
+.PHONY: macro-lead macro-lead-ss macro-lead-ff
+macro-lead: macro-lead-ss macro-lead-ff
+
+macro-lead-ss macro-lead-ff: macro-lead-%:
+	@mkdir -p $(CHECK_LOGS)
+	@echo "check: macro lead of $(CHECK_DEF) at $*"
+	@CHECK_CORNER=$* CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_LAYOUT) scripts/clock_levels.tcl \
+	    > $(CHECK_LOGS)/macro_lead_$*.log 2>&1; status=$$?; \
+	    awk '/^Macro advance/ { show = 1 } /^Earliest/ { show = 0 } show && NF' $(CHECK_LOGS)/macro_lead_$*.log; \
+	    grep -E 'FAIL|skew .* insertion' $(CHECK_LOGS)/macro_lead_$*.log; exit $$status
+
 layout-checks: slvt-share hold-share clock-tree
 
 slvt-share:
