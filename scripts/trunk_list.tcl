@@ -48,9 +48,11 @@ set lloyd_rounds 6
 
 # Gate taps and macro buffers, each with its own delay buffer where the
 # budget asks for one
+# The revision's wrapper holds its cell one scope lower, in a block named
+# after the drive strength.
 set gate_taps {
-  u_staging.u_clock_gate.u_icg root BUFx8_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-  u_packer.u_clock_gate.u_icg  root BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  u_staging.u_clock_gate.*u_icg root BUFx8_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  u_packer.u_clock_gate.*u_icg  root BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 }
 # Bank gates of the power-recovery revision, each fed by the gate tap whose
 # seed is nearest to it, and that tap from the hub
@@ -66,12 +68,12 @@ set bank_gate_taps {
 # clock the macros from buffers. The revision also gates each macro at its
 # clock pin and the banks below.
 set gate_kinds {
-  packer  {u_packer.u_clock_gate.u_icg}                  1 1
-  staging {u_staging.u_clock_gate.u_icg}                 1 1
-  macro   {u_rb?.u_clock_gate.u_icg u_stage?.u_clock_gate.u_icg} 0 6
-  deskew  {u_deskew.g_link*.u_capture_gate.u_icg u_deskew.g_link*.u_write_gate.u_icg} 0 8
-  raster  {u_raster.g_read_data*.u_clock_gate.u_icg u_raster.g_quad*.u_clock_gate.u_icg} 0 8
-  lanes   {u_lanes.g_storage_group*.u_clock_gate.u_icg}  0 4
+  packer  {u_packer.u_clock_gate.*u_icg}                   1 1
+  staging {u_staging.u_clock_gate.*u_icg}                  1 1
+  macro   {u_rb?.u_clock_gate.*u_icg u_stage?.u_clock_gate.*u_icg} 0 6
+  deskew  {u_deskew.g_link*.u_capture_gate.*u_icg u_deskew.g_link*.u_write_gate.*u_icg} 0 8
+  raster  {u_raster.g_read_data*.u_clock_gate.*u_icg u_raster.g_quad*.u_clock_gate.*u_icg} 0 8
+  lanes   {u_lanes.g_storage_group*.u_clock_gate.*u_icg}   0 4
 }
 
 set macro_buffers {
@@ -81,6 +83,16 @@ set macro_buffers {
   u_rb3.u_macro    west_b BUFx4_ASAP7_75t_L -
   u_stage0.u_macro hub    BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   u_stage1.u_macro hub    BUFx4_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+
+# Find the release gate tap entry of a gate, or nothing
+proc release_tap {gate} {
+  foreach {pattern driver master delay} $::gate_taps {
+    if {[string match $pattern $gate]} {
+      return [list $driver $master $delay]
+    }
+  }
+  return ""
 }
 
 proc center_of {inst} {
@@ -326,7 +338,7 @@ proc mean_of {points} {
 }
 set bank_taps [dict create]
 dict for {gate points} $gates {
-  if {[lsearch -exact $gate_taps $gate] >= 0} {
+  if {[release_tap $gate] ne ""} {
     continue
   }
   set gate_xy [mean_of $points]
@@ -360,18 +372,14 @@ foreach {name driver x y master delay} $bank_gate_taps {
 
 # Put each release gate at the mean of its registers, fed by a tap beside it
 dict for {gate points} $gates {
-  if {[lsearch -exact $gate_taps $gate] < 0} {
+  if {[release_tap $gate] eq ""} {
     continue
   }
   set count [llength $points]
   set gate_xy [mean_of $points]
   set unit [lindex [split $gate .] 0]
   set tap_name core_clk_gate_[string range $unit 2 end]
-  foreach {name driver master delay} $gate_taps {
-    if {$name eq $gate} {
-      break
-    }
-  }
+  lassign [release_tap $gate] driver master delay
   set tap_xy [list [expr {[lindex $gate_xy 0] - 2.0}] [lindex $gate_xy 1]]
   set driver [delay_entry $tap_name $delay [list [expr {[lindex $gate_xy 0] - 3.5}] [lindex $gate_xy 1]] core_clk_$driver]
   entry gatetap $tap_name $master $tap_xy $driver
