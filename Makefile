@@ -58,17 +58,56 @@ FIX_PATCHES   := eco/status_fix/rtl.patch eco/status_fix/tb.patch
 FIX_RTL_FILES  = $(addprefix $(FIX_SRC)/,$(MAIN_RTL_FILES))
 FIX_CONFIG    := signoff/$(TOP)_status_fix.toml
 
+# Power-recovery revision: its build folders and sources
+LP_DIR        := $(BUILD_ROOT)/lp
+LP_SRC        := $(LP_DIR)/src
+LP_PATCH      := grades/lp/rtl.patch
+LP_RTL_FILES   = $(addprefix $(LP_SRC)/,$(MAIN_RTL_FILES))
+LP_CELL_MODEL := grades/lp/models/icg_x4_model.sv
+
 include tools/synth.mk
 include tools/layout.mk
 include tb/bench.mk
 include checks.mk
 include tools/checks.mk
+include tests/formal/lp_gates.mk
 
 # Landing checks
-# The order matters: the bench runs first because everything after it is
-# worth little if the RTL is wrong.
-ci: ci-function ci-fix-function ci-fast-function synth equivalence ci-place equivalence-placed ci-early check-floorplan ci-fast
-	@echo "ci: 10 passed, 0 failed"
+# Four chains run side by side, each with its share of the threads: the
+# function checks of release 1.2 and the status fix, release 1.2's flow
+# through placement, the grade's and the revision's. The patched sources are
+# made first, because three chains read them, and no chain makes them
+# again. Within a chain the order matters: the bench runs first, because
+# everything after it is worth little if the RTL is wrong.
+CI_CHAINS  := ci-chain-function ci-chain-main ci-chain-fast ci-chain-lp
+CI_THREADS ?= 4
+CI_LOGS    := $(BUILD_ROOT)/ci
+
+.PHONY: ci-chain-function ci-chain-main ci-chain-fast ci-chain-lp
+
+ci: $(FIX_SRC)/applied $(LP_SRC)/applied
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_CHAINS)) chains side by side, $(CI_THREADS) threads each, logs in $(CI_LOGS)"
+	@start=$$(date +%s); \
+	for chain in $(CI_CHAINS); do \
+	    ( $(MAKE) --no-print-directory -j1 -o $(FIX_SRC)/applied -o $(LP_SRC)/applied $$chain THREADS=$(CI_THREADS) \
+	        > $(CI_LOGS)/$$chain.log 2>&1; \
+	      echo $$? > $(CI_LOGS)/$$chain.status; echo "ci: $$chain ended after $$(( $$(date +%s) - start )) s" ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for chain in $(CI_CHAINS); do \
+	    echo "== $$chain"; cat $(CI_LOGS)/$$chain.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$chain.status)" = 0 ]; then echo "ci: $$chain passed"; \
+	    else echo "ci: $$chain FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$(( $(words $(CI_CHAINS)) - failed )) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed = 0
+
+ci-chain-function: ci-function ci-fix-function
+ci-chain-main: synth equivalence ci-place equivalence-placed ci-early check-floorplan
+ci-chain-fast: ci-fast-function ci-fast
+ci-chain-lp: ci-lp-function ci-lp
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
@@ -96,6 +135,17 @@ ci-fast-function: $(FIX_SRC)/applied
 
 ci-fast: $(FIX_SRC)/applied
 	$(FAST) synth equivalence ci-place equivalence-placed ci-early
+
+# The revision: its design list, bench, mutants and gate proofs on its RTL,
+# then synthesis and placement with the early check and the equivalence
+# proofs
+ci-lp-function: $(LP_SRC)/applied
+	$(LP) lp-design-check
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-lp-function -j $(THREADS)
+	$(LP) lp-gate-proof lp-gate-proof-negative
+
+ci-lp: $(LP_SRC)/applied
+	$(LP) synth equivalence ci-place equivalence-placed ci-early
 
 # Whole sign-off from the sources
 # The command's verdict comes first; the project's own checks then run
@@ -309,12 +359,6 @@ $(FIX_RTL_FILES): $(FIX_SRC)/applied ;
 # The revision's clock gates are a patch of their own, applied to a copy of
 # rtl/ and tb/ after the status fix's patches. Its design list is the fix's
 # with the copies' paths and the model of the larger clock gate cell.
-LP_DIR        := $(BUILD_ROOT)/lp
-LP_SRC        := $(LP_DIR)/src
-LP_PATCH      := grades/lp/rtl.patch
-LP_RTL_FILES   = $(addprefix $(LP_SRC)/,$(MAIN_RTL_FILES))
-LP_CELL_MODEL := grades/lp/models/icg_x4_model.sv
-
 .PHONY: lp-sources lp-design-check
 
 lp-sources: $(LP_SRC)/applied

@@ -1,0 +1,15 @@
+// Staging macro stand-in for the gate proofs
+
+module fakeram7_64x256 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [5:0]   addr_in,
+    input  logic [255:0] wd_in,
+    output logic [255:0] rd_out
+);
+
+  // Leave the array out, since the proof takes the read data free
+  assign rd_out = '0;
+
+endmodule
