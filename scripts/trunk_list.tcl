@@ -54,13 +54,38 @@ set gate_taps {
   u_staging.u_clock_gate.*u_icg root BUFx8_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   u_packer.u_clock_gate.*u_icg  root BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L
 }
-# Bank gates of the power-recovery revision, each fed by the gate tap whose
-# seed is nearest to it, and that tap from the hub
+# Bank gates of the power-recovery revision
+# A bank gate stands in the place of a register tap: it hangs from a
+# branch, and the leaves below it take about as long as a tap and its
+# leaves. Gates fed by taps of their own off
+# the hub arrived 40 to 75 ps after the other registers at ss, and those
+# taps' wires to the west delayed every branch of the hub by 20 ps. The lane
+# storage's gates share a tap off the root, as the packer and staging gates
+# do, because their leaves are a level deeper (576 registers a gate).
 set bank_gate_taps {
-  channel_a hub  62 64 BUFx8_ASAP7_75t_L -
-  channel_b hub 116 50 BUFx8_ASAP7_75t_L -
-  column    hub 152 70 BUFx8_ASAP7_75t_L -
-  lanes     hub 225 60 BUFx8_ASAP7_75t_L -
+  lanes root 225 60 BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L {u_lanes.g_storage_group*}
+}
+
+# The revision's own tree shape
+# Most of the west's registers are behind bank gates, which load a branch
+# like taps, so a third west branch takes the gates and taps south and west
+# of channel A. Each bank gate hangs from the branch whose seed is nearest.
+# The few registers left on the taps west of channel A and east of the
+# staging macros get delay buffers, because they arrived 30 to 60 ps before
+# the gated registers at ss.
+set revision_branches {
+  west_c BUFx16f_ASAP7_75t_L
+}
+set revision_taps {
+  west    west_c BUFx4_ASAP7_75t_L
+  a_south west_c BUFx4_ASAP7_75t_L
+  e_1     east   {BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  e_2     east   {BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+set gate_branch_seeds {
+  west_a  75 100
+  west_c  45  50
+  west_b 115  30
 }
 
 # Clock gates by kind, with the number of each that a design holds
@@ -175,6 +200,20 @@ puts "trunk: clock gates by kind: $kind_counts"
 if {[llength $matches] != 1 || [dict size $macro_pins] != 6} {
   error "expected on core_clk the clock gates of release 1.2 or of the revision, and 6 macros"
 }
+if {$matches eq "revision"} {
+  lappend branches {*}$revision_branches
+  set changed {}
+  foreach {name branch x y delay} $seeds {
+    foreach {tap tap_branch tap_delay} $revision_taps {
+      if {$tap eq $name} {
+        set branch $tap_branch
+        set delay $tap_delay
+      }
+    }
+    lappend changed $name $branch $x $y $delay
+  }
+  set seeds $changed
+}
 
 # Keep-outs: macros with their halo
 set keepouts {}
@@ -270,7 +309,48 @@ foreach point $ungated {
   dict incr tap_count [nearest_tap {*}$point]
 }
 
-# Place each branch at the mean of its taps, weighted by their registers
+# Give each bank gate its tap or its branch
+proc mean_of {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+set bank_taps [dict create]
+set branch_gates [dict create]
+dict for {gate points} $gates {
+  if {[release_tap $gate] ne ""} {
+    continue
+  }
+  set gate_xy [mean_of $points]
+  set member [list $gate $gate_xy [llength $points]]
+  set tap ""
+  foreach {name driver x y master delay pattern} $bank_gate_taps {
+    if {[string match $pattern $gate]} {
+      set tap $name
+    }
+  }
+  if {$tap ne ""} {
+    dict lappend bank_taps $tap $member
+    continue
+  }
+  set best ""
+  foreach {branch x y} $gate_branch_seeds {
+    set distance [expr {abs($x - [lindex $gate_xy 0]) + abs($y - [lindex $gate_xy 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $branch
+      set best_distance $distance
+    }
+  }
+  dict lappend branch_gates $best $member
+}
+
+# Place each branch at the mean of its taps and gates, weighted by their
+# registers
 set branch_xy [dict create]
 foreach {branch master} $branches {
   set count 0
@@ -283,6 +363,14 @@ foreach {branch master} $branches {
       incr count $weight
       set sx [expr {$sx + $weight * $x}]
       set sy [expr {$sy + $weight * $y}]
+    }
+  }
+  if {[dict exists $branch_gates $branch]} {
+    foreach member [dict get $branch_gates $branch] {
+      lassign $member gate xy weight
+      incr count $weight
+      set sx [expr {$sx + $weight * [lindex $xy 0]}]
+      set sy [expr {$sy + $weight * [lindex $xy 1]}]
     }
   }
   dict set branch_xy $branch [clear_point [expr {$sx / $count}] [expr {$sy / $count}]]
@@ -326,47 +414,30 @@ foreach name $tap_names {
 
 # Put each bank gate at the mean of its registers, and each gate tap at the
 # mean of its gates
-proc mean_of {points} {
-  set sx 0.0
-  set sy 0.0
-  foreach point $points {
-    set sx [expr {$sx + [lindex $point 0]}]
-    set sy [expr {$sy + [lindex $point 1]}]
-  }
-  set count [llength $points]
-  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-set bank_taps [dict create]
-dict for {gate points} $gates {
-  if {[release_tap $gate] ne ""} {
-    continue
-  }
-  set gate_xy [mean_of $points]
-  set best ""
-  foreach {name driver x y master delay} $bank_gate_taps {
-    set distance [expr {abs($x - [lindex $gate_xy 0]) + abs($y - [lindex $gate_xy 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  dict lappend bank_taps $best [list $gate $gate_xy [llength $points]]
-}
-foreach {name driver x y master delay} $bank_gate_taps {
+foreach {name driver x y master delay pattern} $bank_gate_taps {
   if {![dict exists $bank_taps $name]} {
     continue
   }
-  set tap_name core_clk_gate_$name
   set points {}
   foreach member [dict get $bank_taps $name] {
     lappend points [lindex $member 1]
   }
+  set tap_name core_clk_gate_$name
   lassign [mean_of $points] tx ty
   set tap_driver [delay_entry $tap_name $delay [list [expr {$tx - 1.5}] $ty] core_clk_$driver]
   entry gatetap $tap_name $master [list $tx $ty] $tap_driver
   foreach member [lsort -index 0 [dict get $bank_taps $name]] {
     lassign $member gate gate_xy count
     entry gate $gate - $gate_xy $tap_name $count
+  }
+}
+foreach {branch master} $branches {
+  if {![dict exists $branch_gates $branch]} {
+    continue
+  }
+  foreach member [lsort -index 0 [dict get $branch_gates $branch]] {
+    lassign $member gate gate_xy count
+    entry gate $gate - $gate_xy core_clk_$branch $count
   }
 }
 
