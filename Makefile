@@ -483,3 +483,4 @@ power-sources-check: SHELL := /bin/bash
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/sim
+include tools/counts.mk
