@@ -3,6 +3,7 @@
 CHECK_DIR      := $(BUILD)/checks
 ROUTED_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 BENCH_MODELS   := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+RTL_CELL_MODELS ?= tb/models/icg_model.sv
 CHECK_BENCH    := tests/bridge_harness.svh
 CHECK_SIM      := timeout 3600 poppy sim --timescale 1ps/1fs -I tests -DCORE_PERIOD_PS=$(CORE_PERIOD_PS)
 
@@ -47,13 +48,13 @@ NETLIST_ARGS = -nospecify -DNETLIST -I $(CHECK_DIR)/$(1) $(CELL_MODELS) $(BENCH_
 # The latency targets run it first, so that both latency figures come from
 # every latency run.
 line-delay: $(RTL_FILES) tests/line_delay_tb.sv $(CHECK_BENCH)
-	$(call check_bench,line_delay,rtl-lines,$(RTL_FILES) $(BENCH_MODELS) tb/models/icg_model.sv)
+	$(call check_bench,line_delay,rtl-lines,$(RTL_FILES) $(BENCH_MODELS) $(RTL_CELL_MODELS))
 
 line-delay-routed: $(ROUTED_NETLIST) $(CELL_MODELS) tests/line_delay_tb.sv $(CHECK_BENCH)
 	$(call check_bench,line_delay,routed-lines,$(call NETLIST_ARGS,routed-lines,$(ROUTED_NETLIST)))
 
 latency: line-delay $(RTL_FILES) tests/latency_tb.sv $(CHECK_BENCH)
-	$(call check_bench,latency,rtl,$(RTL_FILES) $(BENCH_MODELS) tb/models/icg_model.sv)
+	$(call check_bench,latency,rtl,$(RTL_FILES) $(BENCH_MODELS) $(RTL_CELL_MODELS))
 
 latency-netlist: $(SYNTH_NETLIST) $(CELL_MODELS) tests/latency_tb.sv $(CHECK_BENCH)
 	$(call pointer_probe,$(SYNTH_NETLIST),$(CHECK_DIR)/netlist/write_pointer_probe.svh)
@@ -64,7 +65,7 @@ latency-routed: line-delay-routed $(ROUTED_NETLIST) $(CELL_MODELS) tests/latency
 	$(call check_bench,latency,routed,$(call NETLIST_ARGS,routed,$(ROUTED_NETLIST)))
 
 xcheck: $(RTL_FILES) tests/xcheck_tb.sv $(CHECK_BENCH)
-	$(call check_bench,xcheck,rtl,$(RTL_FILES) $(BENCH_MODELS) tb/models/icg_model.sv)
+	$(call check_bench,xcheck,rtl,$(RTL_FILES) $(BENCH_MODELS) $(RTL_CELL_MODELS))
 
 xcheck-netlist: $(SYNTH_NETLIST) $(CELL_MODELS) tests/xcheck_tb.sv $(CHECK_BENCH)
 	$(call check_bench,xcheck,netlist,$(call NETLIST_ARGS,netlist,$(SYNTH_NETLIST)))
