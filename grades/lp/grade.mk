@@ -5,6 +5,9 @@
 # banks: the status fix's patch and then the revision's, applied to a copy
 RTL_FILES = $(LP_RTL_FILES)
 
+# The macro gates' cell is modelled beside the bench's model of ICGx1
+RTL_CELL_MODELS := tb/models/icg_model.sv grades/lp/models/icg_x4_model.sv
+
 # Clock and constraints of release 1.3
 CONSTRAINTS_DIR := constraints
 CORE_PERIOD_PS  := 941.176
