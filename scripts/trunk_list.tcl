@@ -68,25 +68,28 @@ set bank_gate_taps {
 
 # The revision's own tree shape
 # Most of the west's registers are behind bank gates, which load a branch
-# like taps, so a third west branch takes the gates and taps south and west
-# of channel A. Each bank gate hangs from the branch whose seed is nearest.
-# The few registers left on the taps west of channel A and east of the
-# staging macros get delay buffers, because they arrived 30 to 60 ps before
-# the gated registers at ss.
+# like taps, so a third west branch is added, and every west register tap
+# and bank gate hangs from the west branch whose seed is nearest: north of
+# channel A, beside channel B and along the south rows. On one placement
+# fixed assignments put eleven gates on one branch, and their registers
+# arrived 90 ps late at ss. A tap left with few registers has a single
+# small level of leaves, so it takes a delay buffer.
 set revision_branches {
   west_c BUFx16f_ASAP7_75t_L
 }
-set revision_taps {
-  west    west_c BUFx4_ASAP7_75t_L
-  a_south west_c BUFx4_ASAP7_75t_L
-  e_1     east   {BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-  e_2     east   {BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set west_branch_seeds {
+  west_a  70 100
+  west_b 115  65
+  west_c  95  18
 }
-set gate_branch_seeds {
-  west_a  75 100
-  west_c  45  50
-  west_b 115  30
-}
+set small_tap 40
+set small_tap_delay BUFx4_ASAP7_75t_L
+
+# A bank gate whose registers spread wide gets one or two more levels of
+# leaves from the tree builder (120 to 130 ps below the gate at ss, against
+# about 75), so it hangs from the hub, a level earlier. The spread is the sum
+# of the registers' standard deviations in x and y.
+set wide_gate_um 25.0
 
 # Clock gates by kind, with the number of each that a design holds
 # Release 1.2 and the 1.33 GHz grade gate the packer and staging alone and
@@ -202,17 +205,19 @@ if {[llength $matches] != 1 || [dict size $macro_pins] != 6} {
 }
 if {$matches eq "revision"} {
   lappend branches {*}$revision_branches
-  set changed {}
-  foreach {name branch x y delay} $seeds {
-    foreach {tap tap_branch tap_delay} $revision_taps {
-      if {$tap eq $name} {
-        set branch $tap_branch
-        set delay $tap_delay
-      }
+}
+
+# Name the west branch whose seed is nearest to a point
+proc nearest_west_branch {x y} {
+  set best ""
+  foreach {branch bx by} $::west_branch_seeds {
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $branch
+      set best_distance $distance
     }
-    lappend changed $name $branch $x $y $delay
   }
-  set seeds $changed
+  return $best
 }
 
 # Keep-outs: macros with their halo
@@ -309,6 +314,20 @@ foreach point $ungated {
   dict incr tap_count [nearest_tap {*}$point]
 }
 
+# Hang the revision's west taps from the nearest west branch, and delay the
+# small taps
+if {$matches eq "revision"} {
+  foreach name $tap_names {
+    if {[dict get $tap_branch $name] in {west_a west_b}} {
+      dict set tap_branch $name [nearest_west_branch {*}[dict get $tap_xy $name]]
+    }
+    if {[dict get $tap_count $name] < $small_tap} {
+      set delay [lsearch -all -inline -not -exact [dict get $tap_delay $name] -]
+      dict set tap_delay $name [concat $delay $small_tap_delay]
+    }
+  }
+}
+
 # Give each bank gate its tap or its branch
 proc mean_of {points} {
   set sx 0.0
@@ -319,6 +338,17 @@ proc mean_of {points} {
   }
   set count [llength $points]
   return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+proc spread_of {points} {
+  lassign [mean_of $points] mx my
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + ([lindex $point 0] - $mx) ** 2}]
+    set sy [expr {$sy + ([lindex $point 1] - $my) ** 2}]
+  }
+  set count [llength $points]
+  return [expr {sqrt($sx / $count) + sqrt($sy / $count)}]
 }
 set bank_taps [dict create]
 set branch_gates [dict create]
@@ -338,15 +368,11 @@ dict for {gate points} $gates {
     dict lappend bank_taps $tap $member
     continue
   }
-  set best ""
-  foreach {branch x y} $gate_branch_seeds {
-    set distance [expr {abs($x - [lindex $gate_xy 0]) + abs($y - [lindex $gate_xy 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $branch
-      set best_distance $distance
-    }
+  if {[spread_of $points] > $wide_gate_um} {
+    dict lappend branch_gates hub $member
+  } else {
+    dict lappend branch_gates [nearest_west_branch {*}$gate_xy] $member
   }
-  dict lappend branch_gates $best $member
 }
 
 # Place each branch at the mean of its taps and gates, weighted by their
@@ -431,7 +457,7 @@ foreach {name driver x y master delay pattern} $bank_gate_taps {
     entry gate $gate - $gate_xy $tap_name $count
   }
 }
-foreach {branch master} $branches {
+foreach branch [concat hub [dict keys $branches]] {
   if {![dict exists $branch_gates $branch]} {
     continue
   }
