@@ -151,18 +151,21 @@ ci-lp: $(LP_SRC)/applied
 # The command's verdict comes first; the project's own checks then run
 # whatever it said, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. The released layouts are checked against their hashes on
+# the way: release 1.2's by the status fix's base hash, the fix's by
+# status-fix-final-check and the grade's by grade-final-check.
 OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree slvt-share hold-share \
               latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window \
               handoff-check gate-proof
 
-signoff: gds handoff release-base status-fix fast
+signoff: gds handoff release-base status-fix fast lp
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef || status=1; \
 	$(MAKE) status-fix-signoff-run || status=1; \
 	$(MAKE) fast-signoff-run || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, release 1.2 and the status fix; the 1.33 GHz grade as above"; \
+	$(MAKE) lp-signoff-run || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, release 1.2 and the status fix; the 1.33 GHz grade and the revision as above"; \
 	else echo "signoff: failures above"; fi; \
 	exit $$status
 

@@ -113,13 +113,50 @@ def tree_name(port, gate, is_gate, name):
     return "core_clk leaves, ungated"
 
 
+def read_duty(path):
+    """Return each gated macro's and bank's open cycles over the whole run as a fraction"""
+    rows = []
+    with open(path) as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    cycles = [int(row["whole_run"]) for row in rows if row["item"] == "core_clk" and row["quantity"] == "cycles"]
+    if len(cycles) != 1:
+        sys.exit(f"power_table: no core_clk cycle count in {path}")
+    duty = {}
+    for row in rows:
+        if row["quantity"] != "open" or row["gate"] == "-":
+            continue
+        item = row["item"]
+        name = None
+        match = re.match(r"(u_rb\d|u_stage\d)$", item)
+        if match:
+            name = f"{item}.u_macro"
+        match = re.match(r"u_deskew\.g_link\[(\d)\]\.(capture|pending)$", item)
+        if match:
+            name = f"deskew {'capture' if match.group(2) == 'capture' else 'write'} link {match.group(1)}"
+        match = re.match(r"u_raster\.read_data\[(\d)\]$", item)
+        if match:
+            name = f"raster read_data link {match.group(1)}"
+        match = re.match(r"u_raster\.quads\[(\d)\]$", item)
+        if match:
+            name = f"raster quad {match.group(1)}"
+        match = re.match(r"u_lanes\.storage\[(\d+):(\d+)\]$", item)
+        if match:
+            name = f"lanes storage group {int(match.group(2)) // 8}"
+        if name is None:
+            sys.exit(f"power_table: unknown gated item {item} in {path}")
+        duty[name] = int(row["whole_run"]) / cycles[0]
+    if not duty:
+        sys.exit(f"power_table: no gated item in {path}")
+    return duty
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True, help="sign-off power/instances.tsv")
     parser.add_argument("--netlist", required=True, help="final Verilog netlist of the same layout")
     parser.add_argument("--macro-mw", type=float, default=3.0, help="power that the specification counts for each macro")
     parser.add_argument("--total-mw", type=float, required=True, help="sign-off power_mw, which the table must add up to")
-    parser.add_argument("--duty", help="TSV of bank or macro name and its gated duty, for the prediction")
+    parser.add_argument("--counts", help="workload counts (make workload-counts), for the prediction")
     parser.add_argument("--gates", type=int, default=0, help="clock gates that the prediction adds")
     arguments = parser.parse_args()
 
@@ -198,16 +235,11 @@ def main():
     for bank, (count, value) in sorted(banks.items()):
         print(f"{bank:28s} {count:6d} {value:8.3f}")
 
-    if not arguments.duty:
+    if not arguments.counts:
         return
-    duty = {}
-    with open(arguments.duty) as table:
-        for line in table:
-            if line.strip() and not line.startswith("#"):
-                name, value = line.rstrip("\n").split("\t")
-                duty[name] = float(value)
+    duty = read_duty(arguments.counts)
     print()
-    print(f"prediction from {arguments.duty}")
+    print(f"prediction from {arguments.counts}")
     print(f"{'gated part':28s} {'duty':>6s} {'now mW':>8s} {'gated mW':>9s} {'clock mW saved':>15s}")
     saved_total = 0.0
     saved_clock = 0.0
