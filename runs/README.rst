@@ -440,8 +440,41 @@ file.
      - 43,126; 43,093
      - 6,899.6; 6,936.6
      - ``r37-release.rst``
+   * - r38
+     - 9bb7ef7
+     - release 1.3's sign-off power (``--only power``), the workload counts and the gate choice, before the revision's RTL
+     - not timed
+     -
+     -
+     -
+     -
+     - 43,126
+     - 6,899.6
+     - ``r38-lp-power-plan.rst``
+   * - r39
+     - 715ed92
+     - power-recovery revision: six trunk shapes at the clock stage on one scan-stage placement
+     - 55.5 to 240.0 (flow, after repair)
+     -
+     - 6.2 (flow, FF)
+     -
+     -
+     -
+     -
+     - ``r39-lp-trunk.rst``
+   * - r40
+     - cc627d7
+     - power-recovery revision, first full pass: final, GDS, sign-off both modes and own checks, SIGNOFF PASS, ``--record``
+     - 197.7 (sign-off)
+     - 0
+     - 6.9 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 45,976
+     - 7,109.5
+     - ``r40-lp-first-pass.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded for the power-recovery revision in r40, for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------
