@@ -10,7 +10,9 @@ that release 1.3 fixes with spare cells, and rows 27 to 31 come from the
 review of that fix's plan. The fix is in ``plan.rst`` and
 ``interface.rst``. Rows 32 to 36 come from the review of the 1.33 GHz
 grade's plan (``plan.rst``, Speed grade at 1.33 GHz), and rows 37 and 38
-from the review of its first full pass. The column "Covered
+from the review of its first full pass. Rows 39 to 45 come from the review
+of the power-recovery revision's plan (``plan.rst``, Power recovery), with
+results from its first full pass r40. The column "Covered
 by" names the testbench run (``+test=NAME``) or flow step for the row, and
 the last column gives its result on release run r30 of release 1.3
 (``runs/r30-release.rst``), which signs off release 1.2's layout and the
@@ -416,6 +418,108 @@ run r37 of release 1.4 repeated (``runs/r37-release.rst``).
      - Bound met by 129.9 ps at SS; through the tree +111.3 ps of setup at SS and +48.4 ps of hold at FF, against +72.0 and +8.4 ps for every other core_clk path; 13 buffers in at most five levels (r35). The tree would be needed at a period under
        about 620 ps or a larger fan-out.
 
+   * - 39
+     - The plan put an ICGx1 in place of the BUFx4 at each macro clock pin
+       (25 fF). Liberty gives it 131 ps of delay and 268 ps of slew at SS
+       against the buffer's 59 and 74 ps, so the reassembly macros' pins
+       would have moved about 75 ps later: the lead a lag, insertion about
+       355 ps, skew 82 to 107 ps, and about 31 ps more hold on each of the
+       552 reassembly inputs at FF.
+     - serious
+     - ``clock_gate`` takes a drive strength (``DRIVE``), and the macro gates
+       are ICGx4: 59 ps and 78 ps of slew at SS against the BUFx4's 67 and
+       80 ps at 25 fF and 40 ps of input slew (31 and 37 ps at FF against 37
+       and 39 ps). The gates take the macro buffers' places in the trunk,
+       with the same delay cells, and each macro's lead is measured.
+     - ``make GRADE=lp clock-tree macro-lead``, sign-off slew and hold,
+       ``hold-share``
+     - Leads 7.1 to 41.2 ps at SS and 4.3 to 26.9 ps at FF (release 1.2:
+       14 to 26 and 11 to 16 ps); core_clk skew 56.5 ps, insertion 313.2 ps
+       at SS (r40).
+   * - 40
+     - Replacing each lane FIFO word's write multiplexer by its gate would
+       remove at least 202 um2 (2,304 AOI22 cells), and the other
+       candidates about 80 um2 more, which takes the fixed die's
+       utilization to 51.0 to 51.3%, outside the 52 +- 0.5% band.
+     - serious
+     - The load enables stay in the RTL behind the gates, so cell area grows
+       by the gates alone; each gate's area is given in the plan.
+     - ``make GRADE=lp check-floorplan``
+     - 8.6 um2 more cell area than release 1.3's RTL in synthesis;
+       51.99% at the floorplan and at global placement, within the band
+       (r40).
+   * - 41
+     - The ingress read pointers clear on the SDI side's reset as well
+       (``rd_flush = rd_rst | wr_rst_seen``). With the read side gated on
+       pops and the core reset alone in its enable, an sdi_rst_n alone
+       leaves the read pointer where it was while the write pointer clears,
+       and deskew pops stale words after the release.
+     - serious
+     - A gate's enable holds every synchronous clear and flush of its
+       registers; the ingress read sides are not gated. None of the gated
+       registers has a clear, and the lane FIFO's gates take the core reset
+       alone, since its write reset also holds LINK_EN low.
+     - ``make lp-gate-proof``, the bench's reset runs, ``make GRADE=lp
+       gate-count-routed``
+     - Proofs pass, and each of nine tasks that drops one enabled cycle
+       fails; the bench passes its 12 runs on the revision's RTL (r40).
+   * - 42
+     - A bank gate below a register tap adds a level, 20 to 46 ps at SS,
+       against 37 ps of skew headroom, and hold on the lane FIFO's D pins
+       loses as much. The trunk generator stopped unless it found exactly
+       two gates and six macro pins.
+     - serious
+     - The generator sorts gates into kinds and accepts release 1.2's set or
+       the revision's. Gate taps of their own, off the hub or the root, came
+       one level late (r39), so each bank gate stands in a register tap's
+       place on a branch, a third west branch takes the gates south and west
+       of channel A, and the lane storage's gates keep a tap of their own off
+       the root with a delay buffer.
+     - ``make GRADE=lp trunk-check clock-tree hold-share``
+     - Skew 56.5, 46.4 and 41.0 ps, insertion 313.2, 234.7 and 190.9 ps at
+       SS, TT and FF, within 80 and 350 ps but above release 1.2's 42.6 and
+       288.2 ps at SS; hold buffers 6.66% against release 1.2's 4.32%
+       (r39, r40).
+   * - 43
+     - The locked limits hold no power goal. With every enable stuck at 1
+       the proofs, the bench and equivalence all pass, and sign-off passes at
+       49.6 mW.
+     - serious
+     - power_mw at most 38.0 and clock_power_mw at most 3.42 are goals of
+       ``signoff/frl_bridge_lp.toml``. A workload count on the routed netlist
+       compares each gate's edges with the cycles in which its registers
+       must load or clear or the core reset is high, and checks each macro's
+       clock in every cycle with ce high.
+     - sign-off goals, ``make GRADE=lp gate-count-routed
+       gate-count-held-open``
+     - 29.2 mW and 2.23 mW of clock power (r40). Every gate's edges equal
+       its required cycles (u_rb gates 19.7%); with u_rb0's enable forced
+       high the count fails, "never closes".
+   * - 44
+     - The grade added 6 min 53 s to CI, and the revision adds the same
+       checks, which in series would take CI to about 23 minutes.
+     - minor
+     - CI runs four chains side by side (release 1.2's function checks and
+       the fix's, release 1.2's flow, the grade's, the revision's), four
+       threads each.
+     - CI on a clean clone
+     - See ``runs/r40-lp-first-pass.rst``.
+   * - 45
+     - Three smaller faults of the plan: rd_out is not release 1.3's in idle
+       cycles (the model drives unknown after an idle edge, a gated macro
+       holds its word); rb_ce passes the packer's restart logic, not
+       registers alone; the macro clock energy is macro power, so the
+       clock-power aim rests on the bank gates.
+     - minor
+     - The macro gate proofs compare at the registers that load read data
+       (raster read data, staging packet and copy registers), not at
+       rd_out; the latency is measured, not assumed; the prediction derives
+       clock power from the bank gates.
+     - ``make lp-gate-proof``, ``make GRADE=lp latency latency-routed``,
+       ``runs/r38-lp-power-plan.rst``
+     - Proofs pass; 9 cycles on RTL and routed netlist; clock power
+       predicted 2.10 mW, measured 2.23 mW (r38, r40).
+
 Mutant survivors
 ----------------
 
@@ -531,3 +635,37 @@ The new checks add 21 us of simulated time to the twelve runs (710 to
 catches 26 of 30 over all modules and 19 of 20 in control logic, against the
 command's bars of 26 of 30 and 14 of 20 (release run r11: 26 of 30 and 17 of
 20).
+
+The revision's RTL (``grades/lp/rtl.patch``) draws its own 30 and 20
+mutants with the same seed (``signoff run signoff/frl_bridge_lp.toml``, run
+r40). The bench catches 27 of 30 and 19 of 20 in control logic, and the
+command proves one of each equivalent. The four survivors are release 1.3's
+own (3, 9 and 24, and 109, which is release 1.3's 107), with the same
+reasons as above. Two mutants touch a clock gate, and both leave the
+function as it is, so the bench cannot see them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 14
+
+   * - #
+     - What the mutation does
+     - Power, and the check that sees it
+     - Result
+   * - 16
+     - ``clock_gate.sv`` line 29. SE of deskew link 2's write gate is
+       inverted, so the gate is open in every cycle in func mode, and in
+       shift mode opens only when its registers load.
+     - The gate's 88 registers and their leaves are clocked in every cycle:
+       about 0.15 mW more (r38). The gated edge count on a netlist reports
+       it as a gate that never closes, and the scan shift through its chain
+       would fail.
+     - Proved equivalent by the command.
+   * - 92
+     - ``clock_gate.sv`` line 16. The core reset is left out of deskew link
+       3's write gate enable, so the gate stays closed during a reset.
+     - None of the registers behind the gate has a reset, so nothing
+       changes; the gate passes 116 edges fewer at the workload. The gated
+       edge count on a netlist would report 116 edges below the required
+       cycles.
+     - Proved equivalent by the command.

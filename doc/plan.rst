@@ -1398,6 +1398,354 @@ Final figures
    grey. Drawn by ``flow/frl_bridge/picture.py`` (``make GRADE=fast
    picture``).
 
+Power recovery (release 1.5, in progress)
+-----------------------------------------
+
+Release 1.5 is a revision of the 1.0625 GHz block, ``frl_bridge_lp``, that
+draws less power with release 1.3's function, speed and outline. It adds
+clock gates on the six macros and on the core_clk register banks that
+idle most, and is synthesized and laid out anew. Its sign-off configuration
+(``signoff/frl_bridge_lp.toml``) includes the locked limits of the
+1.0625 GHz block unchanged and adds two goals: power at the workload of
+38.0 mW or less, and clock power of 3.42 mW or less (release 1.1's 3.11 mW
+plus 10%). Its die, core, pins, pin order, supply pins, bump points, grid and
+macro places are release 1.3's. It is built with ``make GRADE=lp`` from
+``grades/lp/grade.mk``, with its own trunk and spare lists
+(``trunk/lp/core_clk.txt``, ``spares/lp/spares.txt``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 draws 49.6 mW at the workload (sign-off power at TT, run r38,
+an estimate because the macros have typical-only views). The table sorts
+the sign-off report by class and clock tree (``scripts/power_table.py``).
+
+.. list-table:: Release 1.3 at the workload (r38)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - macros, 3 mW each as this specification counts them
+     - 18.00
+   * - macro clock pins (2.69 pJ an edge, six clocks)
+     - 17.16
+   * - macro other pins and leakage
+     - 0.80
+   * - core_clk trunk
+     - 0.53
+   * - core_clk leaves, ungated (4,594 sinks, 0.56 uW each)
+     - 2.58
+   * - core_clk below the packer and staging gates, and the gates
+     - 0.47
+   * - sdi_clk, frl_clk and ring_clk trees
+     - 0.23, 0.04, 0.02
+   * - registers
+     - 8.03
+   * - logic
+     - 1.67
+   * - leakage of the standard cells
+     - 0.06
+   * - total (clock trees together: 3.87)
+     - 49.59
+
+.. list-table:: Register power by unit (r38)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - mW
+     - uW each
+   * - lane FIFO (u_lanes)
+     - 2,350
+     - 2.89
+     - 1.23
+   * - deskew
+     - 1,271
+     - 1.68
+     - 1.32
+   * - packer (behind its gate, open 88% of cycles)
+     - 955
+     - 1.34
+     - 1.40
+   * - ingress (sdi_clk and core_clk sides)
+     - 3,464
+     - 0.77
+     - 0.22
+   * - raster
+     - 562
+     - 0.75
+     - 1.33
+   * - command crossing
+     - 542
+     - 0.38
+     - 0.69
+   * - all others (spares and lockup latches included)
+     - 1,265
+     - 0.22
+     -
+
+A core_clk register draws 1.2 to 1.4 uW whatever its data does, and an
+ingress register, clocked 7.2 times slower, 0.22 uW, so the register power
+is almost all clock pin. The staging registers, behind a gate that opens in
+0.1% of cycles, draw 0.003 uW each.
+
+Workload counts
+~~~~~~~~~~~~~~~
+
+``make workload-counts`` runs the sign-off workload (``+test=workload
++seed=1``, 117,653 core_clk cycles, 116 of them in reset) on release 1.3's
+RTL and counts each macro's enabled cycles and each candidate bank's
+loading cycles.
+
+.. list-table:: Enabled and loading cycles at the workload
+   :header-rows: 1
+
+   * - Macro or bank
+     - Registers
+     - Cycles
+     - Duty
+   * - each reassembly macro (u_rb0 to u_rb3): reads, writes
+     -
+     - 11,520, 11,520
+     - 19.6%
+   * - staging macros u_stage0, u_stage1
+     -
+     - 64, 76
+     - 0.06%
+   * - deskew capture registers, each link (word_pop)
+     - 92
+     - 12,480
+     - 10.6%
+   * - deskew write registers, each link (write_word)
+     - 88
+     - 11,520
+     - 9.8%
+   * - raster read data, each link (read_returned)
+     - 80
+     - 11,520
+     - 9.8%
+   * - raster quad, each of four (read_loaded)
+     - 60
+     - 11,520
+     - 9.8%
+   * - lane storage, each word
+     - 72
+     - 1,687
+     - 1.4%
+   * - lane storage, each group of eight words
+     - 576
+     - 13,496
+     - 11.5%
+   * - ingress FIFO read pointer, each link (not gated)
+     - 8
+     - 12,480
+     - 10.6%
+
+None of the candidate registers has a synchronous clear. The ingress FIFOs'
+read sides stay ungated: their pointers also clear on the SDI side's reset,
+and eight registers a link save less than a gate costs.
+
+Gates and prediction
+~~~~~~~~~~~~~~~~~~~~
+
+Every candidate saves far more than its gate costs (an ICGx1 draws about
+1 uW here and takes 0.26 um2), so all of them are gated:
+
+.. list-table:: The revision's clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Enable
+     - Saving predicted, mW
+   * - ``u_rbN.u_clock_gate`` (4)
+     - ICGx4
+     - the macro's ce
+     - 2.30 each
+   * - ``u_stageN.u_clock_gate`` (2)
+     - ICGx4
+     - the macro's ce
+     - 2.85 each
+   * - ``u_deskew.g_link[N].u_capture_gate`` (4)
+     - ICGx1
+     - word_pop of the link
+     - 0.16 each
+   * - ``u_deskew.g_link[N].u_write_gate`` (4)
+     - ICGx1
+     - write_word of the link
+     - 0.15 each
+   * - ``u_raster.g_read_data[N].u_clock_gate`` (4)
+     - ICGx1
+     - read_returned
+     - 0.14 each
+   * - ``u_raster.g_quad[N].u_clock_gate`` (4)
+     - ICGx1
+     - read_loaded
+     - 0.10 each
+   * - ``u_lanes.g_storage_group[N].u_clock_gate`` (4)
+     - ICGx1
+     - a write accepted into one of the group's eight words
+     - 0.92 each
+
+Each saving is the gated registers' power times the share of cycles in
+which the gate stays closed, plus their share of the ungated leaves (0.56 uW
+a register). The wrapper ORs the core reset into every enable, and SE is
+scan_en, so shift opens every gate. The load enables stay in the RTL behind
+the gates, because the fixed die leaves 129 um2 below and 75 um2 above the
+utilization band, so the cell area grows by the gates alone (synthesis in
+r40: 8.6 um2 over release 1.3's patched RTL). The lane storage is gated in
+groups of eight words rather than word by word: a word's 72 registers span
+all four lanes, each gate needs a leaf tree of its own, and the 28 more
+gates would save about 0.4 mW more, which neither aim needs.
+
+The macro gates use ICGx4, because an ICGx1 at a macro clock pin (25 fF)
+is 144 ps and 291 ps of slew at SS, against the BUFx4's 67 and 80 ps that it
+replaces. The ICGx4 gives 59 and 78 ps, and 31 and 37 ps at FF against 37
+and 39 ps (Liberty, 40 ps input slew).
+
+.. list-table:: Prediction before layout (r38)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Predicted
+     - Aim
+   * - power at the workload
+     - 49.59 mW
+     - 28.9 mW
+     - 38.0 mW or less
+   * - clock power
+     - 3.87 mW
+     - 2.10 mW
+     - 3.42 mW or less
+
+Both aims are predicted to be met, with most of the saving in the macro
+clock pins (14.9 mW) and the lane storage (3.7 mW).
+
+Clock tree of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro gates take the places of the trunk's macro buffers, with the
+same delay cells, so each macro keeps its lead over the registers that drive
+its inputs. A bank gate stands where a register tap would stand: it hangs
+from a branch, the tree builder puts a root buffer and one or two levels of
+leaves below it, and those take about as long as a tap and its leaves. Gate
+taps of their own, off the hub or the root, brought the gated registers one
+level late (run r39). The trunk generator shapes the revision's tree from
+its own scan-stage placement:
+
+- a third west branch (west_c) joins west_a and west_b, and every west
+  register tap and bank gate hangs from the west branch whose seed is
+  nearest (north of channel A, beside channel B, along the south rows);
+- a bank gate whose registers spread more than 25 um (the sum of their
+  standard deviations in x and y) gets one or two more levels of leaves,
+  so it hangs from the hub, a level earlier;
+- the lane storage's four gates (576 registers each, a level deeper) share
+  a tap off the root with one BUFx4 ahead of it, as the packer and staging
+  gates have taps of their own;
+- a register tap left with fewer than 40 registers takes one BUFx4 more
+  ahead of it.
+
+The generator sorts the gates on core_clk into kinds and stops unless it
+finds release 1.2's set (the packer and staging gates, six macro pins on
+buffers) or the revision's (also six macro gates and 20 bank gates).
+Release 1.2's and the grade's lists come out as before.
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``make lp-gate-proof``
+     - for each macro gate, that it is open whenever its ce is high and that
+       the registers that load read data take only words read in enabled
+       cycles; for each kind of bank gate, that no gated register changes
+       after a cycle with its enable low (abc pdr, with covers)
+   * - ``make lp-gate-proof-negative``
+     - each of nine tasks that drops one enabled cycle fails its proof
+   * - ``make GRADE=lp gate-count-routed``
+     - on the routed netlist at the workload, each gate's edges equal the
+       cycles in which its registers must load or clear or the core reset
+       is high, taken from the same run on the RTL, and each macro sees an
+       edge in every cycle with ce high
+   * - ``make GRADE=lp gate-count-held-open``
+     - with one gate's enable forced high, the count fails ("never closes")
+   * - ``make GRADE=lp gating-checks``
+     - setup at SS and hold at FF at every gate's enable
+   * - ``make GRADE=lp macro-lead``
+     - each macro's clock lead on its input registers at SS and FF
+   * - sign-off goals
+     - power_mw at most 38.0 and clock_power_mw at most 3.42
+
+First full pass
+~~~~~~~~~~~~~~~
+
+The revision's first full pass (run r40) signs off with SIGNOFF PASS in
+both modes, with both power goals met, and passes every own check. It is
+not released.
+
+.. list-table:: The revision's figures (r40)
+   :header-rows: 1
+
+   * - Target
+     - Revision
+     - Release 1.3 (r30, r38)
+   * - power at the workload
+     - 29.1 mW, estimate (28.9 predicted; goal 38.0 or less)
+     - 49.6 mW
+   * - clock power at the workload
+     - 2.13 mW (2.10 predicted; goal 3.42 or less)
+     - 3.87 mW
+   * - setup at SS
+     - +197.7 ps
+     - +167.1 ps
+   * - hold at SS, TT and FF
+     - +6.9 ps (FF, func and shift)
+     - +7.2 ps (FF, func), +8.1 ps (FF, shift)
+   * - hold buffers
+     - 6.66%
+     - 4.32%
+   * - SLVT
+     - 0.18%
+     - 0.27%
+   * - core_clk skew and insertion at SS
+     - 56.5 and 313.2 ps
+     - 42.6 and 288.2 ps
+   * - macro leads at SS and FF
+     - 7.1 to 41.2 and 4.3 to 26.9 ps
+     - 14 to 26 and 11 to 16 ps
+   * - clock gating checks, worst of 28
+     - +341.2 ps setup at SS, +108.0 ps hold at FF
+     - +343.6 and +142.7 ps (two gates)
+   * - shift clock window
+     - 36 ps
+     - 52 ps
+   * - static drop, VDD and VSS
+     - 1.37% and 1.41%, estimate
+     - 1.74% and 1.49%
+   * - read to lane FIFO write
+     - 9 cycles, RTL and routed
+     - 9 cycles
+   * - SDI-to-FRL delay spread
+     - 0.83 frl_clk cycles
+     - 0.83
+   * - placed cells
+     - 45,976
+     - 43,126
+
+The skew, insertion, hold-buffer share, shift clock window and two macro
+leads are within their limits but outside release 1.2's figures, and stay
+open for the revision's closure.
+
+.. figure:: ../runs/r40-lp-layout.png
+
+   The revision's final layout (run r40), without its wires, coloured as
+   the layout above. Drawn by ``flow/frl_bridge/picture.py`` (``make
+   GRADE=lp picture``).
+
 Budgets
 -------
 

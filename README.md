@@ -45,6 +45,16 @@ release-base` (1.1) and `make release-1.0` rebuild each one's final layout
 from its commit in `build/release-<n>/`, checked against the hash of the
 DEF taken at its release.
 
+**Release 1.5 is in progress** and not released: a power-recovery revision
+of the 1.0625 GHz block (`frl_bridge_lp`, `make GRADE=lp`) with clock gates
+on the six macros and on 20 core_clk register banks, synthesized and laid
+out anew for release 1.3's place in the chip floorplan. Its first full pass
+(run r40, commit cc627d7) gives SIGNOFF PASS in both modes and draws
+29.1 mW at the workload against release 1.3's 49.6 mW, with 2.13 mW of
+clock power against 3.87 mW
+([Power recovery in progress](#power-recovery-in-progress)). Release 1.4
+stays the release.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and
 pin orders are in [doc/interface.rst](doc/interface.rst), the review of the
 plan and the analysis of the surviving mutants are in
@@ -53,6 +63,60 @@ integration are in [doc/integration.rst](doc/integration.rst) and the
 one-page hand-off note for both grades is [doc/handoff.rst](doc/handoff.rst).
 The runs that decided something are in [runs/](runs/README.rst). The tools
 that run each step are listed in [tools/README.rst](tools/README.rst).
+
+## Power recovery in progress
+
+Release 1.5 will be a revision of the 1.0625 GHz block that draws less power
+with release 1.3's function, speed and outline. Release 1.3 spends 17.2 of
+its 49.6 mW in the six macros' clock pins, which charge on every edge
+whether the macro is enabled or not, and 3.87 mW in its clock trees. The
+revision (`frl_bridge_lp`, [doc/plan.rst](doc/plan.rst), Power recovery)
+gates each macro's clock with its ce (ICGx4, because an ICGx1 cannot drive
+a macro pin), and gates 20 core_clk banks that load in 10 to 12% of cycles:
+deskew's capture and write registers of each link, the raster's read data
+and quads, and the lane storage in four groups of eight words. It is
+release 1.3's RTL with the status fix's patch and its own
+(`grades/lp/rtl.patch`), synthesized and laid out anew on release 1.3's
+die, pins, grid and macro places, with its own trunk and spare lists. Its
+sign-off configuration includes the locked limits unchanged and adds the
+two power goals.
+
+| Figure | Revision, first pass (r40) | Prediction (r38) | Release 1.3 | Aim or limit |
+|---|---|---|---|---|
+| power at the workload | 29.1 mW | 28.9 mW | 49.6 mW | 38.0 mW or less |
+| clock power | 2.13 mW | 2.10 mW | 3.87 mW | 3.42 mW or less |
+| macro clock pins | 2.29 mW | 2.26 mW | 17.16 mW | |
+| setup at SS | +197.7 ps | | +167.1 ps | met |
+| hold at SS, TT and FF | +6.9 ps (FF) | | +7.2 ps | met |
+| core_clk skew and insertion at SS | 56.5 and 313.2 ps | | 42.6 and 288.2 ps | 80 and 350 ps (aim 42.6 and 288.2) |
+| macro leads at SS and FF | 7.1 to 41.2 and 4.3 to 26.9 ps | | 14 to 26 and 11 to 16 ps | |
+| hold buffers | 6.66% | | 4.32% | under 8% |
+| SLVT | 0.18% | | 0.27% | at most 32% |
+| static drop, VDD and VSS | 1.37% and 1.41%, estimate | | 1.74% and 1.49% | 2% |
+| read to lane FIFO write | 9 cycles, RTL and routed | | 9 cycles | 10 |
+| placed cells | 45,976 | | 43,126 | |
+
+Closed in its first pass (run r40): the power table and the workload
+counts of release 1.3 (r38), the choice of gates with their predicted
+saving, the RTL patch with a property proof for each kind of gate (each seen
+failing with an enable that drops a cycle), the locked bench unchanged on
+its RTL, the gated edge count on the routed netlist (seen failing with a
+gate held open), the trunk generator taught the new gate kinds (r39), the
+clock gating checks, and SIGNOFF PASS with both power goals met. The
+released layouts still rebuild to their hashes (release 1.2 0d64b3e0...,
+the fix 46f73743..., the grade af9f9a71...).
+
+Open for its closure:
+
+- core_clk skew and insertion at SS (56.5 and 313.2 ps) are above release
+  1.2's aim of 42.6 and 288.2 ps; the deskew registers whose gates drive
+  registers spread over the channels and the west band arrive last.
+- Hold buffers take 6.66% of cell area against 4.32%, and the shift clock
+  window is 36 ps against release 1.3's 52 ps.
+- The leads of u_rb0 (41.2 ps) and u_stage1 (7.1 ps) at SS lie outside
+  release 1.2's 14 to 26 ps.
+- `make signoff` has not yet been run whole from a clean checkout with the
+  revision in it, and the revision has not been judged with `--release`.
 
 ## Changes in release 1.4
 
@@ -328,12 +392,12 @@ layout, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants (of release 1.2's sources, of the fix's patched ones, and of those at the 1.33 GHz grade's clock), synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check and early sign-off, for release 1.2 and for the grade |
+| `make ci` | the test command, in four chains side by side (`CI_THREADS` each): bench, coverage, mutants (of release 1.2's sources, of the fix's patched ones, of those at the 1.33 GHz grade's clock and of the revision's), the revision's gate proofs, synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check and early sign-off, for release 1.2, the grade and the revision |
 | `make bench` | every testbench run, with its time |
 | `make synth`, `make place`, `make gds` | the flow up to that stage, the ECO stage included; each stage reruns only when its inputs change |
 | `make synth-units` | the cell count by unit |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, constraints per mode and pin orders in `build/handoff/` |
-| `make signoff` | everything from the sources to GDS, the fix and the 1.33 GHz grade included, the hand-off views, the sign-off command on release 1.2's layout, on the fix and on the grade, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`; `FAST_SIGNOFF_FLAGS` for the grade's run) |
+| `make signoff` | everything from the sources to GDS, the fix, the 1.33 GHz grade and the revision included, the hand-off views, the sign-off command on release 1.2's layout, on the fix, on the grade and on the revision, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`; `FAST_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` for the grade's and the revision's runs) |
 | `make GRADE=fast TARGET` | any synthesis, layout or check target above for the 1.33 GHz grade, in `build/fast/` with the settings of `grades/fast/grade.mk` |
 | `make fast`, `make fast-signoff` | the grade's layout and hand-off views; with its sign-off run and own checks |
 | `make GRADE=fast path-groups` | the worst path of each planned path group at SS (`PATH_GROUPS_DEF` and `CHECK_SPEF` for a routed layout) |
@@ -341,6 +405,12 @@ layout, simulation and equivalence tools that
 | `make GRADE=fast grade-final-check` | rebuild the grade's final DEF where stale and check it against `grades/fast/final.sha256` |
 | `make GRADE=fast reset-fanout` | the core reset fan-out: its bound at SS, setup and hold through its tree beside every other core_clk path, its leaf spread and depth ([runs/r35-fast-reset-fanout.rst](runs/r35-fast-reset-fanout.rst)) |
 | `make GRADE=fast route-estimate` | a plain global route of a stage (`ROUTE_ESTIMATE_DB`), to compare placements; `INGRESS_BAND=1` with its own `LAYOUT_DIR` places a trial as in [runs/r34-fast-ingress-band.rst](runs/r34-fast-ingress-band.rst) |
+| `make GRADE=lp TARGET`, `make lp`, `make lp-signoff` | the same for the power-recovery revision, in `build/lp/` with the settings of `grades/lp/grade.mk` |
+| `make lp-gate-proof`, `make lp-gate-proof-negative` | the revision's clock gate proofs, and the tasks that drop one enabled cycle and must fail |
+| `make workload-counts` | each macro's enabled cycles and each candidate bank's loading cycles at the sign-off workload (release 1.3's RTL, or the revision's with `GRADE=lp`) |
+| `make GRADE=lp gate-count`, `gate-count-routed`, `gate-count-held-open` | each clock gate's edges at the workload against the cycles its registers need, on RTL and the routed netlist, and the run with a gate held open that must fail |
+| `make GRADE=lp gating-checks`, `make GRADE=lp macro-lead` | setup and hold at every clock gate's enable, and each macro's clock lead |
+| `make status-fix-final-check` | rebuild the fix's final DEF where stale and check it against `eco/status_fix/final.sha256` |
 | `make latency`, `make xcheck`, `make scan-shift` | the project's own simulations |
 | `make shift-clock-window`, `make handoff-check` | the shift clock balance and the hand-off views, timed as a chip would |
 | `make pins`, `make pins-check` | write or check the pin lists |
@@ -367,4 +437,5 @@ the bump feed points, the shift clock window, the hand-off views and the
 staging clock gate proof, for the fix its clock trees against release
 1.2's and its LEF and pin files against release 1.2's, and for the grade
 its LEF and pin files against release 1.3's, its final DEF hash and the
-core reset fan-out.
+core reset fan-out, and for the revision its clock gate proofs, its gated
+edge count, its clock gating checks and macro leads.
