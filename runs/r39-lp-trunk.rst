@@ -71,10 +71,23 @@ take the trunk's macro buffers' places with the same delay cells.
 Result
 ------
 
+The revision's netlist changed after this run (r40: the packed arrays), and
+the placer then spread the deskew registers differently. The kept shape
+put eleven gates on one branch there (105 and 391 ps at the clock stage),
+so the west taps and gates now go to the nearest of three west branch
+seeds, and a gate whose registers spread more than 25 um hangs from the hub
+(78 and 361 ps at the clock stage; 56.5 and 313.2 ps on the final layout).
+The first shape's result is kept below for the record.
+
+
 Kept in ``scripts/trunk_list.tcl`` (commit 715ed92), which now sorts the
 gates on core_clk into kinds and stops unless it finds release 1.2's set
 (packer and staging, six macro pins on buffers) or the revision's (also six
-macro gates, eight deskew, eight raster and four lane gates). Release 1.2's
+macro gates, eight deskew, eight raster and four lane gates). The check was
+seen failing on the revision's first netlist, whose wrapper holds each cell
+one scope lower (``Error: ... clock gate
+u_staging.u_clock_gate.g_x1.u_icg is of no known kind``), and its patterns
+now allow that scope. Release 1.2's
 and the grade's lists regenerate unchanged, and their final DEFs rebuild to
 their hashes (0d64b3e0..., af9f9a71...). On the kept trial the macro leads
 were 19 to 34 ps at SS and 9 to 23 ps at FF. The final figures are in r40.

@@ -48,6 +48,19 @@ west taps and gates now hang from the nearest of three west branch seeds,
 with wide gates on the hub (commit c2935fb). That first layout's figures
 (29.2 mW, 2.23 mW, skew 50.7 ps) were not kept.
 
+Placement and clock stage
+-------------------------
+
+Judged before routing: utilization 51.99% at global placement and 52.29%
+with the 897 spare cells (``check-floorplan``, 52 +- 0.5). On the
+scan-stage layout with ideal clocks (``make GRADE=lp path-groups``) the
+worst slack per planned group at SS was +152.7 ps (packer block start to
+scrambler), +215.8 (pacing decision), +161.9 (core_rst_n fan-out), +276.4
+(macro write), +542.8 (macro read) and +109.6 ps for all of core_clk. At
+the clock stage the macro leads were 2.7 to 40.2 ps at SS and -1.5 to
+26.8 ps at FF (u_stage0 at FF slightly behind its input registers), and
+hold repair used 5.48% of cell area.
+
 Figures
 -------
 
