@@ -503,7 +503,9 @@ run r37 of release 1.4 repeated (``runs/r37-release.rst``).
        the fix's, release 1.2's flow, the grade's, the revision's), four
        threads each.
      - CI on a clean clone
-     - See ``runs/r40-lp-first-pass.rst``.
+     - 11 min 35 s with four configurations, the revision's included
+       (``runs/r40-lp-first-pass.rst``), against 16 min 3 s for three in
+       series.
    * - 45
      - Three smaller faults of the plan: rd_out is not release 1.3's in idle
        cycles (the model drives unknown after an idle edge, a gated macro

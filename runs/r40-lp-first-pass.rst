@@ -206,5 +206,16 @@ Open after this pass
   release 1.2's range of 14 to 26 ps.
 - The macro power figures rest on the fakeram's typical-only model.
 
-Not run: ``make signoff`` as a whole on a clean checkout, and the release
-bars (``--release``).
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of cc627d7 (commit
+a7878f9's checks are the same): ``ci: 4 passed, 0 failed, 695 s``, 11 min
+35 s in all, against 16 min 3 s for the three configurations in series at
+release 1.4 and the 20-minute aim. The chains ended after 375 s (release
+1.2's flow), 546 s (function checks of release 1.2 and the fix), 640 s (the
+grade) and 695 s (the revision: bench, coverage, mutants, the gate proofs
+and their failing tasks, synthesis, placement, the early check and both
+equivalence proofs).
+
+Not run: the release bars (``--release``).

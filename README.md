@@ -115,8 +115,10 @@ Open for its closure:
   window is 36 ps against release 1.3's 52 ps.
 - The leads of u_rb0 (41.2 ps) and u_stage1 (7.1 ps) at SS lie outside
   release 1.2's 14 to 26 ps.
-- `make signoff` has not yet been run whole from a clean checkout with the
-  revision in it, and the revision has not been judged with `--release`.
+- The revision has not been judged with `--release`.
+
+CI runs the four configurations' checks in four chains side by side and
+took 11 min 35 s on a clean clone (r40).
 
 ## Changes in release 1.4
 
