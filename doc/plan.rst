@@ -1646,6 +1646,50 @@ its own scan-stage placement:
 - a register tap left with fewer than 40 registers takes one BUFx4 more
   ahead of it.
 
+The levels of the final tree (run r40, ``scripts/clock_levels.tcl`` with
+the flow's parasitics, one corner a session) take the gates' delays as
+they came out:
+
+.. list-table:: core_clk levels of the revision, output arrival in ps
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - root
+     - 80.5
+     - 52.0
+     - 36.7
+   * - hub
+     - 135.8
+     - 95.4
+     - 73.2
+   * - branches (three west, column, east)
+     - 177.4 to 203.2
+     - 128.8 to 152.5
+     - 101.8 to 124.3
+   * - wide bank gates, on the hub
+     - 181.6 to 198.8
+     - 134.4 to 147.4
+     - 108.5 to 119.3
+   * - bank gates on the west branches
+     - 227.0 to 231.9
+     - 168.6 to 173.3
+     - 135.6 to 141.4
+   * - lane storage gates, below their tap off the root
+     - 178.1 to 180.5
+     - 128.4 to 130.0
+     - 100.5 to 101.7
+   * - macro clock pins, behind their ICGx4
+     - 263.7 to 280.1
+     - 195.3 to 199.0
+     - 153.4 to 159.5
+   * - registers
+     - 256.8 to 313.2
+     - 188.3 to 234.7
+     - 150.0 to 190.9
+
 The generator sorts the gates on core_clk into kinds and stops unless it
 finds release 1.2's set (the packer and staging gates, six macro pins on
 buffers) or the revision's (also six macro gates and 20 bank gates).
