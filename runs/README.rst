@@ -473,6 +473,17 @@ file.
      - 45,976
      - 7,109.5
      - ``r40-lp-first-pass.rst``
+   * - r41
+     - 23e3be3
+     - ``make signoff`` on a clean clone: release 1.2's layout, the fix, the 1.33 GHz grade and the revision, SIGNOFF PASS for all four, released hashes matched
+     - 167.1 (release 1.3), 75.5 (grade), 197.7 (revision)
+     - 0
+     - 7.2, 6.1, 6.9
+     - 0
+     - 0 judged
+     - 43,126; 43,093; 45,976
+     - 6,899.6; 6,936.6; 7,109.5
+     - ``r41-signoff-four.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the power-recovery revision in r40, for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

@@ -117,6 +117,11 @@ Open for its closure:
   release 1.2's 14 to 26 ps.
 - The revision has not been judged with `--release`.
 
+`make signoff THREADS=8` from a clean clone of commit 23e3be3 (run r41,
+2 h 54 min) gave SIGNOFF PASS for release 1.2's layout, the fix, the grade
+and the revision, every own check passed, and the released layouts and the
+revision's r40 layout rebuilt byte for byte.
+
 CI runs the four configurations' checks in four chains side by side and
 took 11 min 35 s on a clean clone (r40).
 
