@@ -205,11 +205,14 @@ SDI ingress
 
 A word is taken on each sdi_clk edge at which its valid is high, unless
 sdi_clk or core_clk logic is in reset (the word is then dropped). Valid is high
-for the LINE_WORDS active words of a line and low in blanking. The line
-number must be equal on every word of a line and differ from the line before.
-The four links carry the same line numbers. Their skew may be up to 160 words
-in either direction, and must stay under one line period (words of a line
-plus blanking). A larger skew makes a leading link look like a lost line.
+for the LINE_WORDS active words of a line and low in blanking. Each line period
+must last at least two sdi_clk cycles and at least 1,100/960 sdi_clk cycles per
+active word, the ratio of a 4K line at 148.5 MHz. The link carries little more
+than that (see ``plan.rst``, Throughput). The line number must be equal on
+every word of a line and differ from the line before. The four links carry the
+same line numbers. Their skew may be up to 160 words in either direction, and
+must stay under one line period (words of a line plus blanking). A larger skew
+makes a leading link look like a lost line.
 
 FRL egress
 ----------
@@ -256,12 +259,14 @@ and followed by at least one cycle with valid low.
 Every byte leaves on ring_tx_data and ring_tx_valid five ring_clk cycles after
 ring_rx sampled it, valid included. A frame is taken by this node when it is
 exactly four bytes long, byte 0 equals the node address, bit 7 of byte 1 is 0
-and the operation is 01 or 10. It then leaves with bit 7 of byte 1 set, and a
-read leaves with byte 3 replaced by the register's value. A write takes effect
-when the frame is taken. A frame addressed to this node that is not taken sets
-MALFORMED and passes unchanged. This includes a frame with the acknowledge bit
-set, so a frame that this node has already answered sets MALFORMED if it comes
-round again. Frames for other nodes pass unchanged and set nothing.
+and the operation is 01 or 10. Bits [6:2] of byte 1 are not checked. A frame
+with any of them set is taken like one with them at 0. A taken frame leaves
+with bit 7 of byte 1 set, and a read leaves with byte 3 replaced by the
+register's value. A write takes effect when the frame is taken. A frame
+addressed to this node that is not taken sets MALFORMED and passes unchanged.
+This includes a frame with the acknowledge bit set, so a frame that this node
+has already answered sets MALFORMED if it comes round again. Frames for other
+nodes pass unchanged and set nothing.
 
 After ring_rst_n is released, ring_rx is ignored (and not forwarded) until
 ring_rx_valid has been low in one cycle. While the ring node is in reset
@@ -345,10 +350,12 @@ returns 0 and a write to one is acknowledged and has no effect.
      - byte i of the slot for the next slot write, bits [8i+7:8i]
 
 Configuration (CTRL, THRESHOLD, PKT_COUNT, LINE_WORDS) reaches the core within
-16 ring_clk cycles of the write. LINE_WORDS applies from the next line pair
-released. STATUS and STATE bits [3:0] are copies of core state and follow it
-within 16 ring_clk cycles. The STATUS bits are sticky: set by the event, cleared
-when you write 1 to them (the clear is a command, see below).
+16 ring_clk cycles of the write. A value that is overwritten sooner may never
+reach the core. To restart the stream, hold LINK_EN at 0 for at least 16
+ring_clk cycles. LINE_WORDS applies from the next line pair released. STATUS
+and STATE bits [3:0] are copies of core state and follow it within 16 ring_clk
+cycles. The STATUS bits are sticky: set by the event, cleared when you write 1
+to them (the clear is a command, see below).
 
 UNDERFLOW is set in every frl_clk cycle in which the lanes send an idle word
 after the egress's first read since the last flush. A clear while the
@@ -369,9 +376,11 @@ core's values.
 Commands
 ~~~~~~~~
 
-A write to CMD or a write of any 1 to STATUS starts a command. CMD_BUSY is 1
-from that write until the core has taken the command. While CMD_BUSY is 1, a
-write to CMD, STATUS, SLOT_INDEX or SLOT_DATA is ignored and sets CMD_DROPPED.
+A write of 0x01 or 0x02 to CMD, or a write of any 1 to STATUS, starts a
+command. CMD_BUSY is 1 from that write until the core has taken the command.
+Any other value written to CMD starts no command and leaves CMD_BUSY at 0.
+While CMD_BUSY is 1, a write to CMD, STATUS, SLOT_INDEX or SLOT_DATA is ignored
+and sets CMD_DROPPED.
 
 From release 1.3, CMD_BUSY is also 1 while the core end cannot take a
 command. It rises on the second ring_clk edge after core_rst_n falls and falls
@@ -511,8 +520,11 @@ Each reset port is asynchronous and active low and must be held low for its
 minimum length with every clock running: sdi_rst_n 21 ns, core_rst_n 60 ns,
 frl_rst_n 11 ns, ring_rst_n 60 ns. What each one clears and flushes is listed
 in ``plan.rst``. A reset may be asserted at any time, alone or with others.
-The first access after the release is accepted: a valid SDI word in the first
-sdi_clk cycle after the synchronized release is taken, and a ring frame that
-starts after ring_rx_valid has been low is served. After core_rst_n a command
-is taken once CMD_BUSY reads 0, within 3 ring_clk cycles of the release
-(release 1.3).
+The first access after the release is accepted. The logic behind a reset port
+takes its first sample on the third edge of its clock that sees the port high.
+An SDI word sampled on the third sdi_clk edge after sdi_rst_n rises is
+therefore taken, and one sampled on the second is dropped. The ring node takes
+its first sample of ring_rx_valid on the third ring_clk edge after ring_rst_n
+rises, and a ring frame that starts after ring_rx_valid has been low is served.
+After core_rst_n a command is taken once CMD_BUSY reads 0, within 3 ring_clk
+cycles of the release (release 1.3).

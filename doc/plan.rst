@@ -123,7 +123,9 @@ a line start counts only once two line numbers seen since then differ. Words
 before the first counted line start are discarded.
 
 Each link has a line-start table of four entries, each holding the line number
-and the buffer address of the line's first word. The raster sends one line
+and the buffer address of the line's first word. A line start that finds all
+four entries in use is dropped as an overflow. OVERFLOW[n] is then set, and
+the link discards words until its next line start. The raster sends one line
 pair at a time. A line pair n is released when the oldest entry of all four
 tables is valid and carries line number n. If the oldest entries are all valid
 but differ, each link whose table holds a second entry drops its oldest one.
@@ -194,7 +196,8 @@ Characters and lanes
 Every character time the packer sends one 18-bit character on each of the four
 lanes. A character is a 2-bit type in bits [17:16] and a 16-bit payload in
 bits [15:0], which is scrambled. The same kind of character goes on all four
-lanes in one character time.
+lanes in one character time. A control character carries the same payload on
+all four lanes before scrambling.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +384,10 @@ waits behind the characters in the lane FIFO, about THRESHOLD characters, and
 its first group follows. The delay from the first word of the latest link to
 the marker on the lane ports therefore varies only with the block position and
 the FIFO level, a few characters from line to line. The requirement allows
-plus or minus 4 frl_clk cycles (8 characters) over five consecutive lines. No
-start margin is needed, so all 1,024 pixels minus the backlog serve skew.
+plus or minus 4 frl_clk cycles (8 characters) over five consecutive lines.
+This holds at a fixed THRESHOLD. A change of THRESHOLD moves the delay with
+the FIFO level, by about 8 frl_clk cycles between 31 and 18. No start margin
+is needed, so all 1,024 pixels minus the backlog serve skew.
 
 THRESHOLD
 ~~~~~~~~~
@@ -412,21 +417,24 @@ about 70 cycles. While a commit is pending, slot writes are refused and set
 WRITE_REFUSED, and a second commit is ignored.
 
 At every frame start the packet reader sends slots 0 to PKT_COUNT - 1 of the
-active bank, in order, in single character times. A packet in progress at a
-frame start is finished first. After a core reset no packet is sent until the
-first commit, because the banks' contents are no longer known to match.
+active bank, in order, in single character times. Slots that a frame has not
+yet read when PKT_VALID rises, or when the banks swap without a frame start
+because no video has arrived, are read from the new active bank in the same
+frame. A packet in progress at a frame start is finished first. After a core
+reset no packet is sent until the first commit, because the banks' contents are
+no longer known to match.
 
 Register ring
 -------------
 
 The ring carries frames of exactly four bytes on consecutive ring_clk cycles
 with ring_rx_valid high: node address, command, register address, data. Every
-byte leaves on ring_tx five ring_clk cycles after it arrived. A well-formed
-frame addressed to this node with a read or write command accesses the
-register file and leaves with the acknowledge bit set, a read with its data
-byte replaced by the register's value. Every other frame passes unchanged. A
-frame addressed to this node that is not taken, an acknowledged one included,
-sets MALFORMED. The formats are in ``interface.rst``.
+byte leaves on ring_tx five ring_clk cycles after it arrived. A frame that
+this node takes accesses the register file and leaves with the acknowledge
+bit set, a read with its data byte replaced by the register's value. Every
+other frame passes unchanged. A frame addressed to this node that is not
+taken, an acknowledged one included, sets MALFORMED. The formats, and the rule
+by which a frame is taken, are in ``interface.rst`` (Register ring).
 
 Configuration reaches core_clk over a handshake loop that sends the whole
 configuration again each round, so that the core's copy follows the register
