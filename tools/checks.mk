@@ -96,13 +96,6 @@ scan-shift: $(ROUTED_NETLIST) $(SCAN_CELL_MODELS) $(SCAN_CHAINS) tests/scan_shif
 
 scan-shift: SHELL := /bin/bash
 
-# Benches of the status fix
-# The fix keeps release 1.2's scan chains, so their lengths come from its
-# scan stage.
-FIX_CHECK_TARGETS += scan-shift xcheck-routed latency-routed
-FIX_CHECK_VARS    += ROUTED_NETLIST=$(FIX_VIEWS).v CHECK_DIR=$(FIX_CHECK_DIR)
-FIX_OLD_FILES     += $(SCAN_CHAINS)
-
 # Plain global route of a stage, to compare placements
 # The router's own lines give the overflow, the tightest area and the wire
 # length.

@@ -1,10 +1,10 @@
 # Workload counts for clock gating in poppy
 
-# The counts of the 1.0625 GHz block come from release 1.3's RTL. A grade
-# (GRADE=lp) counts its own RTL and netlists, in a folder of its own.
+# The counts of each configuration come from its own RTL and netlists, the
+# grades (GRADE=lp) in a folder of their own.
 COUNTS_DIR       := $(BUILD_ROOT)/counts$(if $(GRADE),/$(GRADE))
-COUNTS_RTL       ?= $(if $(GRADE),$(RTL_FILES),$(FIX_RTL_FILES))
-COUNTS_NETLIST   ?= $(if $(GRADE),$(SYNTH_NETLIST),$(FIX_SYNTH_DIR)/$(TOP).v)
+COUNTS_RTL       ?= $(RTL_FILES)
+COUNTS_NETLIST   ?= $(SYNTH_NETLIST)
 ROUTED_NETLIST   ?= $(LAYOUT_DIR)/6_final.v
 HELD_NETLIST     ?= $(ROUTED_NETLIST)
 COUNTS_THREADS   ?= 4
@@ -22,7 +22,7 @@ COUNT_GATES      ?= $(if $(filter lp,$(GRADE)),all,$(EXISTING_GATES))
 HOLD_OPEN_GATE   ?= $(if $(filter lp,$(GRADE)),u_rb0.u_clock_gate.u_icg,u_staging.u_clock_gate.u_icg)
 
 # The sign-off workload on the locked bench
-COUNTS_BENCH     ?= $(FIX_SRC)/tb
+COUNTS_BENCH     ?= $(SRC_DIR)/tb
 COUNTS_TB_FILES   = $(COUNTS_BENCH)/frl_model_pkg.sv $(COUNTS_BENCH)/frl_bridge_tb.sv
 COUNTS_RTL_MODELS = $(wildcard $(COUNTS_BENCH)/models/*.sv) $(if $(GRADE),$(wildcard grades/$(GRADE)/models/*.sv))
 COUNTS_RAM_MODELS = $(COUNTS_BENCH)/models/fakeram_256x128.sv $(COUNTS_BENCH)/models/fakeram7_64x256.sv
@@ -65,14 +65,14 @@ workload-counts: $(COUNTS_TABLE)
 
 # Every condition must be known after the core reset's release, or a count
 # could hide a cycle.
-$(COUNTS_TABLE): $(COUNTS_RTL) $(FIX_SRC)/applied tests/gate_counts.sv
+$(COUNTS_TABLE): $(COUNTS_RTL) $(SRC_DIR)/applied tests/gate_counts.sv
 	@test -n "$(strip $(COUNTS_RTL))" || { echo "counts: no RTL files"; exit 1; }
 	$(call count_run,workload,$(COUNTS_RTL) $(COUNTS_RTL_MODELS),tests/gate_counts.sv)
 	@grep -q "^gate_counts: [0-9]* unknown conditions in the whole run, 0 after" $(COUNTS_DIR)/workload/run.log \
 	    || { rm -f $@; echo "counts: unknown conditions after the core reset's release"; exit 1; }
 
 # Gate edges on the RTL against the same run's required cycles
-gate-count: $(COUNTS_RTL) $(FIX_SRC)/applied tests/gate_counts.sv tests/gate_edges.svh scripts/gate_counts.py
+gate-count: $(COUNTS_RTL) $(SRC_DIR)/applied tests/gate_counts.sv tests/gate_edges.svh scripts/gate_counts.py
 	@test -n "$(strip $(COUNTS_RTL))" || { echo "counts: no RTL files"; exit 1; }
 	@mkdir -p $(COUNTS_DIR)/rtl
 	@python3 scripts/gate_counts.py probes --gates $(COUNT_GATES) --out $(COUNTS_DIR)/rtl/gate_probes.svh

@@ -7,7 +7,7 @@ LAYOUT_SDC     ?= $(CONSTRAINTS_DIR)/flow.sdc
 LAYOUT_SDC_ALL := $(sort $(LAYOUT_SDC) $(CONSTRAINTS_DIR)/func.sdc constraints/flow.sdc constraints/func.sdc constraints/ports.sdc)
 SCAN_SDC_ALL   := $(sort $(CONSTRAINTS_DIR)/func_scan.sdc constraints/func_scan.sdc)
 SHIFT_SDC_ALL  := $(sort $(CONSTRAINTS_DIR)/shift.sdc constraints/shift.sdc)
-LAYOUT_COMMON  := flow/lib.tcl $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_SDC_ALL) $(if $(GRADE),$(LAYOUT_DIR)/settings)
+LAYOUT_COMMON  := flow/lib.tcl $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_SDC_ALL) $(LAYOUT_DIR)/settings
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/$(TOP).png
 
 # Runs repeat exactly only at one thread count, so it is fixed here.
@@ -225,53 +225,17 @@ define handoff_views
 	@ls $(2)
 endef
 
-.PHONY: handoff status-fix-handoff status-fix-abstract-check
+.PHONY: handoff
 handoff: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_FLOW)/handoff.tcl $(LAYOUT_FLOW)/handoff_sdc.tcl
 	$(call handoff_views,$(LAYOUT_DIR),$(HANDOFF_DIR))
 
-# Hand-off views of the status fix
-# The fix's final views are taken as they stand, and none is a prerequisite,
-# so that no rule of the main flow runs from here.
-FIX_VIEW_FILES = $(foreach view,def odb v spef gds,$(FIX_LAYOUT)/6_final.$(view))
-
-status-fix-handoff: $(LAYOUT_FLOW)/handoff.tcl $(LAYOUT_FLOW)/handoff_sdc.tcl
-	@for file in $(FIX_VIEW_FILES); do \
-	    test -s $$file || { echo "handoff: no $$file, route the status fix first"; exit 1; }; \
-	done
-	@echo "handoff: status fix views of $(FIX_LAYOUT) into $(FIX_HANDOFF)"
-	$(call handoff_views,$(FIX_LAYOUT),$(FIX_HANDOFF))
-
-# The fix changes wiring alone, so its abstract and pin files must equal
-# those of the layout that it was made on. Both are written here afresh.
-# The fix's database is read from DEF, which lists the supply pins first,
-# so the LEF's pin blocks are also compared in name order.
-FIX_ABSTRACT_DIR = $(FIX_CHECK_DIR)/abstract
+# A LEF read from DEF lists the supply pins first, so the LEF's pin blocks
+# are also compared in name order.
 LEF_PINS_SORTED  = python3 -c 'import re, sys; \
     block = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.M | re.S); \
     texts = [open(path).read() for path in sys.argv[1:]]; \
     forms = [(block.sub("", text), sorted(match.group(0) for match in block.finditer(text))) for text in texts]; \
     sys.exit(0 if forms[0] == forms[1] else 1)'
-
-status-fix-abstract-check: $(LAYOUT_FLOW)/handoff.tcl
-	@test -s $(FIX_LAYOUT)/6_final.odb || { echo "abstract: no $(FIX_LAYOUT)/6_final.odb"; exit 1; }
-	@for layout in base:$(LAYOUT_DIR) fix:$(FIX_LAYOUT); do \
-	    out=$(FIX_ABSTRACT_DIR)/$${layout%%:*}; rm -rf $$out; mkdir -p $$out; \
-	    echo "abstract: LEF and pin files of $${layout#*:}/6_final.odb"; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$${layout#*:} HANDOFF_DIR=$$out \
-	        HANDOFF_VIEW=abstract laypnr -exit $(LAYOUT_FLOW)/handoff.tcl > $$out/abstract.log 2>&1 \
-	        || { tail -20 $$out/abstract.log; exit 1; }; \
-	done
-	@status=0; \
-	for view in frl_bridge.lef pins_west.txt pins_east.txt pins_north.txt pins_south.txt frl_bridge_spares.txt; do \
-	    if ! test -s $(FIX_ABSTRACT_DIR)/base/$$view; then echo "abstract: $$view not written"; status=1; \
-	    elif cmp -s $(FIX_ABSTRACT_DIR)/base/$$view $(FIX_ABSTRACT_DIR)/fix/$$view; then echo "abstract: $$view same"; \
-	    elif [ $$view = frl_bridge.lef ] && $(LEF_PINS_SORTED) $(FIX_ABSTRACT_DIR)/base/$$view $(FIX_ABSTRACT_DIR)/fix/$$view; then \
-	        echo "abstract: $$view same, pins in another order"; \
-	    else echo "abstract: $$view differs"; diff $(FIX_ABSTRACT_DIR)/base/$$view $(FIX_ABSTRACT_DIR)/fix/$$view | head -10; status=1; fi; \
-	done; \
-	if [ $$status = 0 ]; then echo "status-fix-abstract-check: PASS, LEF, pin and spare files as in $(LAYOUT_DIR)"; \
-	else echo "status-fix-abstract-check: FAIL"; fi; \
-	exit $$status
 
 # Metal-only fix with spare cells
 # A fix edits the final database with an edits file, unroutes the nets whose
@@ -321,39 +285,10 @@ define metal_eco
 	echo "layout: metal-only fix took $$(( $$(date +%s) - start )) s, $$(sha256sum $(1)/6_final.def)"
 endef
 
-.PHONY: metal-eco metal-eco-status-fix
+.PHONY: metal-eco
 
 metal-eco: $(METAL_ECO_NEEDS)
 	$(call metal_eco,$(METAL_ECO_DIR),$(METAL_ECO_EDITS),$(METAL_ECO_BASE))
-
-# Status fix of release 1.3
-# The Makefile names these folders after this file is read, so the rules
-# below take the same names from here.
-FIX_DIR    ?= $(BUILD)/eco/status_fix
-FIX_LAYOUT ?= $(FIX_DIR)/layout
-FIX_EDITS  := eco/status_fix/edits.tcl
-FIX_BASE   := eco/status_fix/base.sha256
-
-metal-eco-status-fix: $(FIX_LAYOUT)/6_final.gds
-
-$(FIX_LAYOUT)/inputs.stamp: $(FIX_EDITS) $(FIX_BASE) $(METAL_ECO_FILES) FORCE
-	$(stamp)
-
-$(FIX_LAYOUT)/6_final.def: $(FIX_LAYOUT)/inputs.stamp $(METAL_ECO_NEEDS)
-	$(call metal_eco,$(FIX_LAYOUT),$(FIX_EDITS),$(FIX_BASE))
-
-$(FIX_LAYOUT)/6_final.odb $(FIX_LAYOUT)/6_final.v $(FIX_LAYOUT)/6_final.spef: $(FIX_LAYOUT)/6_final.def
-
-# Merge the fix's GDS as the release's, and count its vias against the
-# release's GDS, because a DEF read from another folder can lose its vias.
-$(FIX_LAYOUT)/6_final.gds: $(FIX_LAYOUT)/6_final.def $(LAYOUT_FLOW)/gds.py scripts/gds_vias.py
-	@echo "layout: $@"
-	@PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$< GDS_OUT=$@ \
-	    klayout -zz -r $(LAYOUT_FLOW)/gds.py > $(FIX_LAYOUT)/logs/6_final_gds.log 2>&1 \
-	    || { tail -20 $(FIX_LAYOUT)/logs/6_final_gds.log; rm -f $@; exit 1; }
-	@tail -2 $(FIX_LAYOUT)/logs/6_final_gds.log
-	@python3 scripts/gds_vias.py --base-def $(METAL_ECO_BASE_DEF) --base-gds $(LAYOUT_DIR)/6_final.gds \
-	    --def $< --gds $@ || { rm -f $@; exit 1; }
 
 # Clock tree on two placements
 # The clock stage runs on release 1.0's scan-stage database and on this
