@@ -9,9 +9,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MAIN_RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
 # Speed grades
-# The 1.0625 GHz grade builds in build/. GRADE=fast builds the 1.33 GHz
-# grade in build/fast with the same scripts, from the settings in
-# grades/fast/grade.mk. The settings below are those of the 1.0625 GHz grade.
+# The 1.0625 GHz block builds in build/. GRADE=fast builds the 1.33 GHz
+# grade in build/fast and GRADE=lp the power-recovery revision in build/lp,
+# with the same scripts, from the settings in grades/NAME/grade.mk. The
+# settings below are those of the 1.0625 GHz block.
 BUILD_ROOT := build
 GRADE      ?=
 BUILD      := $(BUILD_ROOT)$(if $(GRADE),/$(GRADE))
@@ -19,11 +20,11 @@ ifneq ($(GRADE),)
 GRADE_FILE := grades/$(GRADE)/grade.mk
 include $(GRADE_FILE)
 endif
-RTL_FILES       ?= $(MAIN_RTL_FILES)
+RTL_FILES       ?= $(SRC_RTL_FILES)
 CONSTRAINTS_DIR ?= constraints
 TRUNK_LIST      ?= trunk/core_clk.txt
 SPARE_LIST      ?= spares/spares.txt
-FLOORPLAN_DIE   ?=
+FLOORPLAN_DIE   ?= 246.24 123.12
 GRID_M8_PAIRS   ?= 0
 SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
 HANDOFF_NAME    ?= $(TOP)
@@ -47,21 +48,23 @@ endef
 
 FORCE:
 
-# Release 1.3 status fix: its build folders and sources
-FIX_DIR       := $(BUILD_ROOT)/eco/status_fix
-FIX_SRC       := $(FIX_DIR)/src
-FIX_SYNTH_DIR := $(FIX_DIR)/synth
-FIX_LAYOUT    := $(FIX_DIR)/layout
-FIX_HANDOFF   := $(FIX_DIR)/handoff
-FIX_CHECK_DIR := $(FIX_DIR)/checks
+# Sources of the released function
+# rtl/ and tb/ hold release 1.2. The status fix and the deskew fix are
+# patches in eco/, applied in that order to a copy under the build folder,
+# which every configuration synthesizes and tests.
+SRC_DIR       := $(BUILD_ROOT)/src
 FIX_PATCHES   := eco/status_fix/rtl.patch eco/status_fix/tb.patch
-FIX_RTL_FILES  = $(addprefix $(FIX_SRC)/,$(MAIN_RTL_FILES))
-FIX_CONFIG    := signoff/$(TOP)_status_fix.toml
+DESKEW_PATCHES := eco/deskew_fix/rtl.patch eco/deskew_fix/tb.patch
+SRC_PATCHES   := $(FIX_PATCHES) $(DESKEW_PATCHES)
+SRC_RTL_FILES  = $(addprefix $(SRC_DIR)/,$(MAIN_RTL_FILES))
 
 # Power-recovery revision: its build folders and sources
+# Its clock gates are a patch made on the status fix's sources, so it goes
+# in ahead of the deskew fix.
 LP_DIR        := $(BUILD_ROOT)/lp
 LP_SRC        := $(LP_DIR)/src
 LP_PATCH      := grades/lp/rtl.patch
+LP_PATCHES    := $(FIX_PATCHES) $(LP_PATCH) $(DESKEW_PATCHES)
 LP_RTL_FILES   = $(addprefix $(LP_SRC)/,$(MAIN_RTL_FILES))
 LP_CELL_MODEL := grades/lp/models/icg_x4_model.sv
 
@@ -75,10 +78,9 @@ include tests/formal/lp_gates.mk
 
 # Landing checks
 # Four chains run side by side, each with its share of the threads: the
-# function checks of release 1.2 and the status fix, release 1.2's flow
-# through placement, the grade's and the revision's. The patched sources are
-# made first, because three chains read them, and no chain makes them
-# again. Within a chain the order matters: the bench runs first, because
+# function checks of the 1.0625 GHz block, its flow through placement, the
+# grade's and the revision's. The patched sources are made first, because
+# every chain reads them, and no chain makes them again. Within a chain the order matters: the bench runs first, because
 # everything after it is worth little if the RTL is wrong.
 CI_CHAINS  := ci-chain-function ci-chain-main ci-chain-fast ci-chain-lp
 CI_THREADS ?= 4
@@ -86,12 +88,12 @@ CI_LOGS    := $(BUILD_ROOT)/ci
 
 .PHONY: ci-chain-function ci-chain-main ci-chain-fast ci-chain-lp
 
-ci: $(FIX_SRC)/applied $(LP_SRC)/applied
+ci: $(SRC_DIR)/applied $(LP_SRC)/applied
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_CHAINS)) chains side by side, $(CI_THREADS) threads each, logs in $(CI_LOGS)"
 	@start=$$(date +%s); \
 	for chain in $(CI_CHAINS); do \
-	    ( $(MAKE) --no-print-directory -j1 -o $(FIX_SRC)/applied -o $(LP_SRC)/applied $$chain THREADS=$(CI_THREADS) \
+	    ( $(MAKE) --no-print-directory -j1 -o $(SRC_DIR)/applied -o $(LP_SRC)/applied $$chain THREADS=$(CI_THREADS) \
 	        > $(CI_LOGS)/$$chain.log 2>&1; \
 	      echo $$? > $(CI_LOGS)/$$chain.status; echo "ci: $$chain ended after $$(( $$(date +%s) - start )) s" ) & \
 	done; \
@@ -105,18 +107,15 @@ ci: $(FIX_SRC)/applied $(LP_SRC)/applied
 	echo "ci: $$(( $(words $(CI_CHAINS)) - failed )) passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed = 0
 
-ci-chain-function: ci-function ci-fix-function
+ci-chain-function: ci-function
 ci-chain-main: synth equivalence ci-place equivalence-placed ci-early check-floorplan
 ci-chain-fast: ci-fast-function ci-fast
 ci-chain-lp: ci-lp-function ci-lp
 
-ci-function:
+# A patch that no longer applies, a weakened case or a surviving mutant
+# fails here.
+ci-function: $(SRC_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(THREADS)
-
-# The status fix's patched RTL and bench get the same checks, so that a patch
-# that no longer applies, a weakened case or a surviving mutant fails here.
-ci-fix-function: $(FIX_SRC)/applied
-	signoff run $(FIX_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-fix-function -j $(THREADS)
 
 # Prove the last netlist of the placement flow, with its scan flops, too
 equivalence-placed: ci-place
@@ -130,11 +129,11 @@ ci-early: ci-place $(LAYOUT_DIR)/5_1_scan.odb
 # The 1.33 GHz grade: its design list, bench and mutants on the patched RTL
 # at 750 ps, then synthesis and placement at 750 ps with the early check,
 # the equivalence proofs and the floorplan check
-ci-fast-function: $(FIX_SRC)/applied
+ci-fast-function: $(SRC_DIR)/applied
 	$(FAST) grade-design-check
 	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-fast-function -j $(THREADS)
 
-ci-fast: $(FIX_SRC)/applied
+ci-fast: $(SRC_DIR)/applied
 	$(FAST) synth equivalence ci-place equivalence-placed ci-early
 
 # The revision: its design list, bench, mutants and gate proofs on its RTL,
@@ -152,56 +151,30 @@ ci-lp: $(LP_SRC)/applied
 # The command's verdict comes first; the project's own checks then run
 # whatever it said, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures. The released layouts are checked against their hashes on
-# the way: release 1.2's by the status fix's base hash, the fix's by
-# status-fix-final-check, and the grade's and the revision's by
-# grade-final-check.
+# the main figures. Each final DEF is checked against its hash on the way
+# by grade-final-check.
 OWN_CHECKS := check-floorplan spares-check check-spares trunk-check power-sources-check clock-tree slvt-share hold-share \
               latency latency-routed xcheck xcheck-routed scan-shift shift-clock-window \
-              handoff-check gate-proof
+              handoff-check gate-proof grade-final-check
 
-signoff: gds handoff release-base status-fix fast lp
+signoff: gds handoff release-base fast lp
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef || status=1; \
-	$(MAKE) status-fix-signoff-run || status=1; \
 	$(MAKE) fast-signoff-run || status=1; \
 	$(MAKE) lp-signoff-run || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, release 1.2 and the status fix; the 1.33 GHz grade and the revision as above"; \
+	if [ $$status = 0 ]; then echo "signoff: command and own checks passed, the 1.0625 GHz block; the 1.33 GHz grade and the revision as above"; \
 	else echo "signoff: failures above"; fi; \
 	exit $$status
 
-# Sign-off of the status fix alone
-# The fix's own checks judge its views after the command, whose slacks the
-# hand-off check compares with.
-FIX_OWN_CHECKS := status-fix-final-check status-fix-checks status-fix-abstract-check status-fix-handoff-check
-
-.PHONY: status-fix status-fix-signoff status-fix-signoff-run status-fix-final-check
-status-fix: status-fix-synth metal-eco-status-fix status-fix-final-check status-fix-handoff
-
-# The released fix's final DEF
-# Release 1.3 is the base of later work, so its layout must rebuild to the
-# hash taken at its release, as the grade's does.
-FIX_FINAL_HASH := eco/status_fix/final.sha256
-
-status-fix-final-check: metal-eco-status-fix
-	@sed 's|  .*|  $(FIX_LAYOUT)/6_final.def|' $(FIX_FINAL_HASH) | sha256sum --check --quiet \
-	    && echo "status-fix-final-check: $(FIX_LAYOUT)/6_final.def matches $(FIX_FINAL_HASH)" \
-	    || { echo "status-fix-final-check: $(FIX_LAYOUT)/6_final.def differs from $(FIX_FINAL_HASH)"; exit 1; }
-
-status-fix-signoff: status-fix status-fix-signoff-run
-
-status-fix-signoff-run:
-	@status=0; \
-	signoff run $(FIX_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(FIX_OWN_CHECKS) || status=1; \
-	if [ $$status = 0 ]; then echo "status fix: command and own checks passed"; else echo "status fix: failures above"; fi; \
-	exit $$status
+# Final DEF of the 1.0625 GHz block with the deskew fix
+GRADE_FINAL_HASH ?= eco/deskew_fix/main.sha256
 
 # The 1.33 GHz grade
 # Every rule and script of the grade is the one that builds release 1.2, run
 # by a sub-make with GRADE=fast and the settings of grades/fast/grade.mk. Its
-# frozen check starts from the status fix's final DEF. Until the grade is
+# frozen check and its abstract check start from the 1.0625 GHz block's
+# final layout and views. Until the grade is
 # closed, an own check that fails is open where tb/pending lists it under
 # frl_bridge_fast/CHECK, and fails otherwise. FAST_SIGNOFF_FLAGS passes flags
 # to its sign-off run alone.
@@ -214,7 +187,7 @@ FAST_CHECK_LOGS := $(BUILD_ROOT)/fast/checks/own
 
 .PHONY: fast fast-signoff fast-signoff-run grade-design-check
 
-fast: status-fix
+fast: gds handoff
 	$(FAST) gds handoff
 
 fast-signoff: fast fast-signoff-run
@@ -236,8 +209,8 @@ fast-signoff-run:
 
 # The power-recovery revision
 # Built and judged like the grade, by a sub-make with GRADE=lp and the
-# settings of grades/lp/grade.mk, from the status fix's final DEF as its
-# frozen start. Until the revision is closed, an own check that fails is
+# settings of grades/lp/grade.mk, from the 1.0625 GHz block's final DEF as
+# its frozen start. Until the revision is closed, an own check that fails is
 # open where tb/pending lists it under frl_bridge_lp/CHECK.
 LP              := $(MAKE) --no-print-directory GRADE=lp
 LP_CONFIG       := signoff/$(TOP)_lp.toml
@@ -249,7 +222,7 @@ LP_CHECK_LOGS   := $(BUILD_ROOT)/lp/checks/own
 
 .PHONY: lp lp-signoff lp-signoff-run
 
-lp: status-fix
+lp: gds handoff
 	$(LP) gds handoff
 
 lp-signoff: lp lp-signoff-run
@@ -269,24 +242,25 @@ lp-signoff-run:
 	else echo "power-recovery revision: failures above"; fi; \
 	exit $$status
 
-# The grade's design list is the status fix's with the grade's core period
-grade-design-check: $(FIX_SRC)/applied
+# The grade's design list is the 1.0625 GHz block's with the grade's core
+# period
+grade-design-check: $(SRC_DIR)/applied
 	@test -n "$(GRADE_DESIGN)" || { echo "grade-design-check: run with GRADE set"; exit 1; }
 	@python3 -c 'import json, sys; \
-	    fix = json.load(open("eco/status_fix/design.json")); grade = json.load(open("$(GRADE_DESIGN)")); \
+	    main = json.load(open("design.json")); grade = json.load(open("$(GRADE_DESIGN)")); \
 	    [clock.update(period_ns=$(CORE_PERIOD_PS) / 1000.0, target_ns=$(CORE_PERIOD_PS) / 1000.0) \
-	        for clock in fix["clocks"] if clock["port"] == "core_clk"]; \
-	    sys.exit(0 if fix == grade else "grade-design-check: $(GRADE_DESIGN) is not the status fix list at $(CORE_PERIOD_PS) ps")'
-	@echo "grade-design-check: $(GRADE_DESIGN) is the status fix's design list at $(CORE_PERIOD_PS) ps"
+	        for clock in main["clocks"] if clock["port"] == "core_clk"]; \
+	    sys.exit(0 if main == grade else "grade-design-check: $(GRADE_DESIGN) is not design.json at $(CORE_PERIOD_PS) ps")'
+	@echo "grade-design-check: $(GRADE_DESIGN) is the 1.0625 GHz block's design list at $(CORE_PERIOD_PS) ps"
 
-# The released grade's final DEF
-# A later job on the released grade, such as a metal-only fix, starts from a
+# The released layout's final DEF
+# A later job on a released layout, such as a metal-only fix, starts from a
 # layout that rebuilds to the hash taken at the release. The layout is
 # rebuilt where it is stale, and the check fails on any other DEF.
 .PHONY: grade-final-check
 
 grade-final-check: $(LAYOUT_DIR)/6_final.def
-	@test -n "$(GRADE_FINAL_HASH)" || { echo "grade-final-check: run with GRADE set"; exit 1; }
+	@test -s "$(GRADE_FINAL_HASH)" || { echo "grade-final-check: no hash file $(GRADE_FINAL_HASH)"; exit 1; }
 	@sed 's|  .*|  $(LAYOUT_DIR)/6_final.def|' $(GRADE_FINAL_HASH) | sha256sum --check --quiet \
 	    && echo "grade-final-check: $(LAYOUT_DIR)/6_final.def matches $(GRADE_FINAL_HASH)" \
 	    || { echo "grade-final-check: $(LAYOUT_DIR)/6_final.def differs from $(GRADE_FINAL_HASH)"; exit 1; }
@@ -326,56 +300,54 @@ $(BUILD)/release-%/6_final.def:
 	@cp $(BUILD)/release-$*/source/build/layout/6_final.def $@
 	@echo "release $*: $@ matches the released hash"
 
-# Release 1.3 status fix
-# The fix's RTL and bench changes are patches in eco/status_fix, applied to
-# copies of rtl/ and tb/ under the build folder, so release 1.2's sources
-# and layout stay as they are. A patch that no longer applies exactly stops
-# the build, and the committed design list must name the patched copies of
-# the files that design.json names.
+# Patched sources
+# The fixes' RTL and bench changes are patches, applied to copies of rtl/
+# and tb/ under the build folder, so release 1.2's sources stay as they are.
+# A patch that no longer applies exactly stops the build. design.json must
+# be release 1.3's design list (eco/status_fix/design.json) on these copies.
+.PHONY: sources lp-sources lp-design-check
 
-.PHONY: status-fix-sources status-fix-synth
+sources: $(SRC_DIR)/applied
 
-status-fix-sources: $(FIX_SRC)/applied
-
-$(FIX_SRC)/inputs.stamp: $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(FIX_PATCHES) \
+$(SRC_DIR)/inputs.stamp: $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(SRC_PATCHES) \
                          design.json eco/status_fix/design.json FORCE
 	$(stamp)
 
-$(FIX_SRC)/applied: $(FIX_SRC)/inputs.stamp
-	@rm -rf $(FIX_SRC)/rtl $(FIX_SRC)/tb
-	@cp -r rtl tb $(FIX_SRC)/
-	@for patch in $(FIX_PATCHES); do \
-	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FIX_SRC) < $$patch \
-	        || { echo "status fix: $$patch does not apply to rtl/ and tb/"; exit 1; }; \
-	    echo "status fix: applied $$patch"; \
+$(SRC_DIR)/applied: $(SRC_DIR)/inputs.stamp
+	@rm -rf $(SRC_DIR)/rtl $(SRC_DIR)/tb
+	@mkdir -p $(SRC_DIR)
+	@cp -r rtl tb $(SRC_DIR)/
+	@for patch in $(SRC_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(SRC_DIR) < $$patch \
+	        || { echo "sources: $$patch does not apply"; exit 1; }; \
+	    echo "sources: applied $$patch"; \
 	done
 	@python3 -c 'import json, sys; \
 	    main = json.load(open("design.json")); fix = json.load(open("eco/status_fix/design.json")); \
-	    move = lambda path: "$(FIX_SRC)/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
-	    main["files"] = [move(path) for path in main["files"]]; \
-	    main["bench"]["files"] = [move(path) for path in main["bench"]["files"]]; \
-	    sys.exit(0 if main == fix else "status fix: eco/status_fix/design.json does not match design.json")'
+	    move = lambda path: path.replace("build/eco/status_fix/src/", "$(SRC_DIR)/"); \
+	    fix["files"] = [move(path) for path in fix["files"]]; \
+	    fix["bench"]["files"] = [move(path) for path in fix["bench"]["files"]]; \
+	    sys.exit(0 if main == fix else "sources: design.json is not the release 1.3 design list on $(SRC_DIR)")'
 	@touch $@
 
-# The patched copies, which the 1.33 GHz grade synthesizes
-$(FIX_RTL_FILES): $(FIX_SRC)/applied ;
+$(SRC_RTL_FILES): $(SRC_DIR)/applied ;
 
 # Power-recovery revision
 # The revision's clock gates are a patch of their own, applied to a copy of
-# rtl/ and tb/ after the status fix's patches. Its design list is the fix's
-# with the copies' paths and the model of the larger clock gate cell.
-.PHONY: lp-sources lp-design-check
-
+# rtl/ and tb/ after the status fix's patches and before the deskew fix's.
+# Its design list is the main one with the copies' paths and the model of
+# the larger clock gate cell.
 lp-sources: $(LP_SRC)/applied
 
-$(LP_SRC)/inputs.stamp: $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(FIX_PATCHES) $(LP_PATCH) \
-                        eco/status_fix/design.json grades/lp/design.json FORCE
+$(LP_SRC)/inputs.stamp: $(MAIN_RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/models/*.sv) $(LP_PATCHES) \
+                        design.json grades/lp/design.json FORCE
 	$(stamp)
 
 $(LP_SRC)/applied: $(LP_SRC)/inputs.stamp
 	@rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
+	@mkdir -p $(LP_SRC)
 	@cp -r rtl tb $(LP_SRC)/
-	@for patch in $(FIX_PATCHES) $(LP_PATCH); do \
+	@for patch in $(LP_PATCHES); do \
 	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $$patch \
 	        || { echo "revision: $$patch does not apply"; exit 1; }; \
 	    echo "revision: applied $$patch"; \
@@ -387,18 +359,14 @@ $(LP_RTL_FILES): $(LP_SRC)/applied ;
 
 lp-design-check:
 	@python3 -c 'import json, sys; \
-	    fix = json.load(open("eco/status_fix/design.json")); lp = json.load(open("grades/lp/design.json")); \
-	    move = lambda path: path.replace("$(FIX_SRC)/", "$(LP_SRC)/"); \
-	    fix["files"] = [move(path) for path in fix["files"]]; \
-	    bench = [move(path) for path in fix["bench"]["files"]]; \
+	    main = json.load(open("design.json")); lp = json.load(open("grades/lp/design.json")); \
+	    move = lambda path: path.replace("$(SRC_DIR)/", "$(LP_SRC)/"); \
+	    main["files"] = [move(path) for path in main["files"]]; \
+	    bench = [move(path) for path in main["bench"]["files"]]; \
 	    model = [index for index, path in enumerate(bench) if path.endswith("/icg_model.sv")]; \
-	    fix["bench"]["files"] = bench[:model[0] + 1] + ["$(LP_CELL_MODEL)"] + bench[model[0] + 1:]; \
-	    sys.exit(0 if fix == lp else "lp-design-check: grades/lp/design.json is not the status fix list on the revision")'
-	@echo "lp-design-check: grades/lp/design.json is the status fix's design list on the revision's sources"
-
-# Synthesis of the patched RTL, the netlist that equivalence compares with
-status-fix-synth: $(FIX_SRC)/applied
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(FIX_SYNTH_DIR) RTL_FILES="$(FIX_RTL_FILES)"
+	    main["bench"]["files"] = bench[:model[0] + 1] + ["$(LP_CELL_MODEL)"] + bench[model[0] + 1:]; \
+	    sys.exit(0 if main == lp else "lp-design-check: grades/lp/design.json is not design.json on the revision")'
+	@echo "lp-design-check: grades/lp/design.json is the main design list on the revision's sources"
 
 # Pin orders
 # The lists in pins/ are generated, and the floorplan check holds them to

@@ -228,63 +228,6 @@ gate-proof-prove gate-proof-cover: gate-proof-%:
 
 gate-proof-prove gate-proof-cover: SHELL := /bin/bash
 
-# Release 1.3 status fix
-# The checks run on the fix's final views as they stand, with their output
-# under FIX_CHECK_DIR. Those views are given to make as old files, so that
-# no rule of the fix's route or of the main flow runs from here.
-FIX_VIEWS         ?= $(FIX_LAYOUT)/6_final
-FIX_SPARES_USED   := eco/status_fix/spares_used.txt
-FIX_CHECK_TARGETS += slvt-share hold-share check-spares clock-tree-unchanged shift-clock-window
-FIX_CHECK_VARS    += CHECK_DEF=$(FIX_VIEWS).def CHECK_SPEF=$(FIX_VIEWS).spef CHECK_LOGS=$(FIX_CHECK_DIR)/logs \
-                     SPARES_USED=$(FIX_SPARES_USED) WINDOW_NETLIST=$(FIX_VIEWS).v WINDOW_SPEF=$(FIX_VIEWS).spef \
-                     WINDOW_OUT=$(FIX_CHECK_DIR)/shift-clock-window
-FIX_OLD_FILES     += $(FIX_VIEWS).def $(FIX_VIEWS).spef $(FIX_VIEWS).v
-
-.PHONY: status-fix-checks status-fix-handoff-check status-fix-picture
-
-status-fix-checks:
-	@for view in def spef v; do \
-	    test -s $(FIX_VIEWS).$$view || { echo "status-fix-checks: FAIL, no $(FIX_VIEWS).$$view"; exit 1; }; \
-	done
-	@mkdir -p $(FIX_CHECK_DIR)
-	@echo "status-fix-checks: $(words $(FIX_CHECK_TARGETS)) checks of $(FIX_VIEWS), output in $(FIX_CHECK_DIR)"
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k $(addprefix -o ,$(FIX_OLD_FILES)) $(FIX_CHECK_TARGETS) $(FIX_CHECK_VARS) 2>&1 \
-	    | tee $(FIX_CHECK_DIR)/checks.log; \
-	status=$${PIPESTATUS[0]}; \
-	failed=$$(for check in $(FIX_CHECK_TARGETS); do \
-	    grep -q -E "^make.*(\*\*\* \[[^]]*: $$check\] |Target '$$check' not remade)" $(FIX_CHECK_DIR)/checks.log \
-	        && echo $$check; done); \
-	echo "status-fix-checks: took $$(( $$(date +%s) - start )) s"; \
-	if [ $$status = 0 ]; then echo "status-fix-checks: PASS, $(words $(FIX_CHECK_TARGETS)) checks"; \
-	else echo "status-fix-checks: FAIL," $${failed:-make stopped}; exit 1; fi
-
-status-fix-checks: SHELL := /bin/bash
-
-# Hand-off views of the fix against its own sign-off run
-FIX_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_status_fix
-
-status-fix-handoff-check:
-	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(FIX_HANDOFF) SIGNOFF_DIR=$(FIX_SIGNOFF_DIR) \
-	    HANDOFF_DEF=$(FIX_VIEWS).def HANDOFF_CHECK_OUT=$(FIX_CHECK_DIR)/handoff
-
-# Picture of the fix over the layout
-# The changed nets are found by comparing the wiring of every net with the
-# base layout's.
-FIX_PICTURE := doc/eco_status_fix.png
-
-status-fix-picture:
-	@for def in $(LAYOUT_DIR)/6_final.def $(FIX_VIEWS).def; do \
-	    test -s $$def || { echo "status-fix-picture: no $$def"; exit 1; }; \
-	done
-	@mkdir -p $(FIX_CHECK_DIR)/logs
-	@echo "picture: $(FIX_PICTURE)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) ECO_PICTURE_BASE=$(LAYOUT_DIR)/6_final.def ECO_PICTURE_DEF=$(FIX_VIEWS).def \
-	    ECO_PICTURE_SPARES=$(FIX_SPARES_USED) ECO_PICTURE_PNG=$(FIX_PICTURE) \
-	    $(PYTHON_EXE) $(LAYOUT_FLOW)/eco_picture.py > $(FIX_CHECK_DIR)/logs/eco_picture.log 2>&1 \
-	    || { tail -20 $(FIX_CHECK_DIR)/logs/eco_picture.log; exit 1; }
-	@cat $(FIX_CHECK_DIR)/logs/eco_picture.log
-
 # Worst setup path of each planned path group at the SS corner
 # It reads the scan stage by default, with estimated wires and ideal clocks;
 # PATH_GROUPS_DEF and CHECK_SPEF give a later layout with its parasitics.
@@ -302,8 +245,9 @@ path-groups:
 
 # Abstract and pin files of a speed grade
 # A grade takes release 1.3's place in the chip floorplan, so its LEF and
-# pin files must equal release 1.3's. Its spare list is its own.
-GRADE_BASE_HANDOFF ?= $(FIX_HANDOFF)
+# pin files must equal those of the 1.0625 GHz block, which keeps that place.
+# Its spare list is its own.
+GRADE_BASE_HANDOFF ?= $(BUILD_ROOT)/handoff
 
 .PHONY: grade-abstract-check
 

@@ -1,26 +1,26 @@
 {
   "top": "frl_bridge",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/async_fifo.sv",
-    "rtl/sdi_ingress.sv",
-    "rtl/deskew.sv",
-    "rtl/raster.sv",
-    "rtl/rs_encoder.sv",
-    "rtl/char_encoder.sv",
-    "rtl/packer.sv",
-    "rtl/lane_fifo.sv",
-    "rtl/frl_egress.sv",
-    "rtl/staging.sv",
-    "rtl/core_control.sv",
-    "rtl/mirror_sync.sv",
-    "rtl/command_sync.sv",
-    "rtl/ring_node.sv",
-    "rtl/frl_bridge.sv"
+    "build/src/rtl/sync_2ff.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/sram_256x128.sv",
+    "build/src/rtl/sram_64x256.sv",
+    "build/src/rtl/async_fifo.sv",
+    "build/src/rtl/sdi_ingress.sv",
+    "build/src/rtl/deskew.sv",
+    "build/src/rtl/raster.sv",
+    "build/src/rtl/rs_encoder.sv",
+    "build/src/rtl/char_encoder.sv",
+    "build/src/rtl/packer.sv",
+    "build/src/rtl/lane_fifo.sv",
+    "build/src/rtl/frl_egress.sv",
+    "build/src/rtl/staging.sv",
+    "build/src/rtl/core_control.sv",
+    "build/src/rtl/mirror_sync.sv",
+    "build/src/rtl/command_sync.sv",
+    "build/src/rtl/ring_node.sv",
+    "build/src/rtl/frl_bridge.sv"
   ],
   "inc": [],
   "clocks": [
@@ -70,11 +70,11 @@
   "bench": {
     "top": "frl_bridge_tb",
     "files": [
-      "tb/models/fakeram_256x128.sv",
-      "tb/models/fakeram7_64x256.sv",
-      "tb/models/icg_model.sv",
-      "tb/frl_model_pkg.sv",
-      "tb/frl_bridge_tb.sv"
+      "build/src/tb/models/fakeram_256x128.sv",
+      "build/src/tb/models/fakeram7_64x256.sv",
+      "build/src/tb/models/icg_model.sv",
+      "build/src/tb/frl_model_pkg.sv",
+      "build/src/tb/frl_bridge_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -214,6 +214,15 @@ same line numbers. Their skew may be up to 160 words in either direction, and
 must stay under one line period (words of a line plus blanking). A larger skew
 makes a leading link look like a lost line.
 
+A line that one link loses, numbers wrongly or cuts short, and a line pair cut
+by sdi_rst_n, set LINE_ERROR and cost only their own line pair. The next line
+pair that every link delivers whole is sent. OVERFLOW[n] is set only when link
+n's buffer fills while the raster could read it: at a skew beyond the 160
+words, or with THRESHOLD at 0 or 1. When LINK_EN or a reset's release meets
+the links on both sides of a line start, the links that were still in the
+line before count one line start more than the others. That line is dropped
+with LINE_ERROR, and the next line pair is the first sent.
+
 FRL egress
 ----------
 

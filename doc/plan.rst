@@ -144,6 +144,26 @@ until its next line start. The judgement uses each buffer's own read pointer,
 never the slowest link, because the read side lags the slowest link by the
 pacing backlog.
 
+A full buffer is a line error instead of an overflow in two cases, because
+another link's line can no longer be matched:
+
+- A line pair is read, one buffer is full, and another link has written no
+  word at the raster's address. That link stopped more than 256 words behind
+  a full one, far beyond the tolerated skew, so its line was cut short or
+  flushed. The line pair ends at once, as a short line does.
+- No line pair is read, and a buffer is full counted from its oldest table
+  entry. That line has not begun on every link within 256 words, so it was
+  lost or misnumbered on another link, or counted only by a link that was
+  still in the line before when the link enable or a reset's release reached
+  it. The link drops the entry.
+
+In both cases LINE_ERROR is set, the word that filled the buffer is written
+over the slot that the line pair or entry frees, and OVERFLOW[n] is not set.
+A faulty line therefore costs only its own line pair, and the next line pair
+that every link delivers whole is sent. A buffer that fills while the raster
+can still read it overflows as above, at a skew beyond the tolerated one or
+with THRESHOLD at 0 or 1, where the stream stops.
+
 The macros are single-port. A read of all four buffers takes one cycle and
 happens at most once every four cycles, so a pending write waits at most one
 cycle. Reads never wait.
@@ -464,7 +484,9 @@ therefore last long enough for every domain that it flushes to see it.
    * - sdi_rst_n
      - port registers
      - the four ingress FIFOs. Deskew abandons each link's unreleased line and
-       waits for two differing line numbers
+       waits for two differing line numbers. A line pair being read ends with
+       LINE_ERROR where a flushed link stopped (Deskew), and the next line
+       pair that every link delivers whole is sent with a frame start
      - 21 ns (3 sdi_clk cycles)
    * - core_rst_n
      - deskew, raster, packer, staging control (bank 0 active, no packets

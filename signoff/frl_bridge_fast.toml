@@ -1,5 +1,5 @@
-# 1.33 GHz speed grade: release 1.3's function, synthesized and laid out anew
-# for the same place in the chip floorplan
+# 1.33 GHz speed grade: release 1.3's function with the deskew fix,
+# synthesized and laid out anew for the same place in the chip floorplan
 include = ["signoff/frl_bridge_fast.limits.toml", "signoff/frl_bridge.power.toml"]
 design = "grades/fast/design.json"
 
@@ -20,9 +20,9 @@ sdc = ["constraints/fast/shift.sdc"]
 # held to release 1.3: its ports, pin places, pin order and outline. make
 # checks release 1.2's DEF against its hash before the status fix is made.
 [frozen]
-start = "build/eco/status_fix/layout/6_final.def"
+start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in for release 1.3's place in the chip floorplan keeps its die, pins and pin order; cells, placement, wiring and the clock trees are the grade's own"
+reason = "a drop-in for release 1.3's place in the chip floorplan keeps its die, pins and pin order, which the 1.0625 GHz block keeps against release 1.1; cells, placement, wiring and the clock trees are the grade's own"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,6 +1,6 @@
 # Power-recovery revision of the 1.0625 GHz block: release 1.3's function with
-# clock gates on the macros and the idle core_clk banks, synthesized and laid
-# out anew for the same place in the chip floorplan
+# the deskew fix and clock gates on the macros and the idle core_clk banks,
+# synthesized and laid out anew for the same place in the chip floorplan
 include = ["signoff/frl_bridge_lp.limits.toml", "signoff/frl_bridge.power.toml"]
 design = "grades/lp/design.json"
 
@@ -21,9 +21,9 @@ sdc = ["constraints/shift.sdc"]
 # held to release 1.3: its ports, pin places, pin order and outline. make
 # checks release 1.2's DEF against its hash before the status fix is made.
 [frozen]
-start = "build/eco/status_fix/layout/6_final.def"
+start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in for release 1.3's place in the chip floorplan keeps its die, pins and pin order; cells, placement, wiring and the clock trees are the revision's own"
+reason = "a drop-in for release 1.3's place in the chip floorplan keeps its die, pins and pin order, which the 1.0625 GHz block keeps against release 1.1; cells, placement, wiring and the clock trees are the revision's own"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,8 +1,9 @@
 # frl_bridge_fast, the 1.33 GHz speed grade
 
 # Function
-# Release 1.3's RTL, the status fix's patch applied to a copy of rtl/
-RTL_FILES = $(FIX_RTL_FILES)
+# The 1.0625 GHz block's RTL, the status fix's and the deskew fix's patches
+# applied to a copy of rtl/
+RTL_FILES = $(SRC_RTL_FILES)
 
 # Clock and constraints
 CONSTRAINTS_DIR := constraints/fast
@@ -28,8 +29,9 @@ SPARE_LIST := spares/fast/spares.txt
 # Hand-off files named after the grade, around the same cell frl_bridge
 HANDOFF_NAME := frl_bridge_fast
 
-# Hash of the final DEF at the grade's release (release 1.4)
-GRADE_FINAL_HASH := grades/fast/final.sha256
+# Hash of the grade's final DEF with the deskew fix. Release 1.4's is
+# grades/fast/final.sha256.
+GRADE_FINAL_HASH := eco/deskew_fix/fast.sha256
 
 # Sign-off
 GRADE_DESIGN   := grades/fast/design.json

@@ -2,7 +2,8 @@
 
 # Function
 # Release 1.3's RTL with clock gates on the macros and the idle core_clk
-# banks: the status fix's patch and then the revision's, applied to a copy
+# banks: the status fix's patch, the revision's and the deskew fix's,
+# applied to a copy
 RTL_FILES = $(LP_RTL_FILES)
 
 # The macro gates' cell is modelled beside the bench's model of ICGx1
@@ -31,8 +32,9 @@ SPARE_LIST := spares/lp/spares.txt
 # Hand-off files named after the revision, around the same cell frl_bridge
 HANDOFF_NAME := frl_bridge_lp
 
-# The revision's final DEF at its release
-GRADE_FINAL_HASH := grades/lp/final.sha256
+# The revision's final DEF with the deskew fix. Release 1.5's is
+# grades/lp/final.sha256.
+GRADE_FINAL_HASH := eco/deskew_fix/lp.sha256
 
 # Sign-off
 GRADE_DESIGN   := grades/lp/design.json
