@@ -136,18 +136,25 @@ unit-spread:
 	    grep -v -e '^\[INFO' -e '^\[WARNING STA-1\(111\|140\|212\)\]' $(CHECK_LOGS)/unit_spread.log; exit $$status
 
 # Shift clock balance at the four clock ports
-# The window of each corner is timed in its own session. The target prints
-# the windows that both corners allow and fails on a missing or unread one.
-WINDOW_NETLIST ?= $(LAYOUT_DIR)/6_final.v
-WINDOW_SPEF    ?= $(LAYOUT_DIR)/6_final.spef
-WINDOW_OUT     ?= $(BUILD)/checks/shift-clock-window
-WINDOW_TIMER   := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(WINDOW_NETLIST) CHECK_SPEF=$(WINDOW_SPEF) \
-                  CHECK_OUT=$(WINDOW_OUT) sta -threads 4 -no_init -no_splash -exit
+# The window of each corner is timed in its own session. The verdict prints
+# the windows that both corners allow, and fails on a missing or unread one
+# and on a window below WINDOW_FLOOR_PS at either corner, the figure that
+# the integration notes promise the chip for every layout.
+WINDOW_NETLIST  ?= $(LAYOUT_DIR)/6_final.v
+WINDOW_SPEF     ?= $(LAYOUT_DIR)/6_final.spef
+WINDOW_OUT      ?= $(BUILD)/checks/shift-clock-window
+WINDOW_FLOOR_PS := 48
+WINDOW_TIMER    := PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(WINDOW_NETLIST) CHECK_SPEF=$(WINDOW_SPEF) \
+                   CHECK_OUT=$(WINDOW_OUT) sta -threads 4 -no_init -no_splash -exit
 
-.PHONY: shift-clock-window shift-clock-window-ff shift-clock-window-ss
+.PHONY: shift-clock-window shift-clock-window-ff shift-clock-window-ss shift-clock-window-verdict
 
 shift-clock-window: shift-clock-window-ff shift-clock-window-ss
-	@awk -v corners="ff ss" ' \
+	@$(MAKE) --no-print-directory shift-clock-window-verdict
+
+# Judge the windows already written in WINDOW_OUT
+shift-clock-window-verdict:
+	@awk -v corners="ff ss" -v floor=$(WINDOW_FLOOR_PS) ' \
 	    $$1 == "edge" && NF == 5 && $$5 ~ /^[0-9]+$$/ { \
 	        key = $$3 " " $$4; edges[$$2]++; \
 	        if (!(key in window) || $$5 + 0 < window[key]) window[key] = $$5 + 0; next } \
@@ -159,12 +166,15 @@ shift-clock-window: shift-clock-window-ff shift-clock-window-ss
 	            corner = wanted[i]; \
 	            if (!(corner in rules) || edges[corner] != 8) { \
 	                print "shift-clock-window: FAIL, no complete window at " corner; bad = 1; continue } \
+	            if (rules[corner] < floor) { \
+	                printf "shift-clock-window: FAIL, %d ps at %s, below the %d ps promised to the chip\n", \
+	                    rules[corner], corner, floor; bad = 1 } \
 	            if (rule == "" || rules[corner] < rule) rule = rules[corner] } \
-	        if (bad) exit 1; \
 	        for (key in window) printf "shift-clock-window: %-14s %5d ps\n", key, window[key] | "sort"; \
 	        close("sort"); \
-	        printf "shift-clock-window: PASS, each clock port within %d ps of the others (ff %d, ss %d)\n", \
-	            rule, rules["ff"], rules["ss"] }' \
+	        if (bad) exit 1; \
+	        printf "shift-clock-window: PASS, each clock port within %d ps of the others (ff %d, ss %d), floor %d ps\n", \
+	            rule, rules["ff"], rules["ss"], floor }' \
 	    $(WINDOW_OUT)/ff.window $(WINDOW_OUT)/ss.window
 
 shift-clock-window-ff shift-clock-window-ss: shift-clock-window-%:
@@ -174,7 +184,7 @@ shift-clock-window-ff shift-clock-window-ss: shift-clock-window-%:
 	@set -o pipefail; CHECK_CORNER=$* $(WINDOW_TIMER) scripts/shift_clock_window.tcl 2>&1 \
 	    | tee $(WINDOW_OUT)/$*.log | grep --line-buffered '^shift_clock_window:'
 
-shift-clock-window shift-clock-window-ff shift-clock-window-ss: SHELL := /bin/bash
+shift-clock-window shift-clock-window-ff shift-clock-window-ss shift-clock-window-verdict: SHELL := /bin/bash
 
 # Hand-off views against the sign-off figures
 # One timer session per mode and corner reads the views as a chip would.
