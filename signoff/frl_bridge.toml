@@ -16,17 +16,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The 1.0625 GHz block with the status fix and the deskew fix, laid out anew
-# for release 1.3's place. It keeps the pins and the rest of the logic of
-# release 1.1, whose final DEF make release-base rebuilds and checks.
+# from a new synthesis for release 1.3's place. make release-base rebuilds
+# release 1.1's final DEF and checks its hash.
 [frozen]
 start = "build/release-1.1/6_final.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-except = ["u_command_sync.hold*", "u_command_sync.req", "u_ring.slot_data*", "u_ring.slot_index*", "u_ring.command_valid",
-          "u_ring.command_op*", "u_ring.command_mask*", "u_ring.cmd_dropped", "u_ring.read_data[4]", "u_control.status[5]",
-          "u_control.underflow_last", "u_deskew.reading", "u_deskew.group_ready", "u_deskew.line_error_event",
-          "u_deskew.overflow_event*", "u_deskew.g_link*.write_address*", "u_deskew.g_link*.accepting",
-          "u_deskew.g_link*.start_valid*", "u_deskew.g_link*.start_entry*", "u_deskew.g_link*.pending_*"]
-reason = "release 1.3's place in the chip floorplan keeps release 1.1's die, pins and pin order; the listed registers are those whose next-state logic the status fix changes (the command guard and the underflow status bit) and those of deskew that the deskew fix changes, and the underflow edge register that the status fix removes"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a drop-in for release 1.3's place in the chip floorplan keeps the die, pins and pin order of release 1.1, which releases 1.2 and 1.3 kept; the netlist is a new synthesis of the fixed RTL, whose cells differ throughout, and equivalence proves it equal to that RTL"
 
 [[macro]]
 name = "fakeram_256x128"
