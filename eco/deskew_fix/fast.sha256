@@ -1,1 +1,1 @@
-e1b95840a7160576a8ade07c71e8fd805737c37afebd215f60bda46b84ac81d2  6_final.def
+d1cddf05ccd657f3aa8de88cffd0f3a0c4f07c1f1ee6f34ab84c1dd94094eca2  6_final.def

@@ -9,6 +9,9 @@ RTL_FILES = $(SRC_RTL_FILES)
 CONSTRAINTS_DIR := constraints/fast
 CORE_PERIOD_PS  := 750
 
+# The layout's constraints add the shift clock window to the scan inputs
+LAYOUT_SDC := constraints/fast/layout.sdc
+
 # Die and core of release 1.3, which the grade replaces in the chip floorplan
 FLOORPLAN_DIE := 246.24 123.12
 
