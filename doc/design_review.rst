@@ -13,7 +13,10 @@ grade's plan (``plan.rst``, Speed grade at 1.33 GHz), and rows 37 and 38
 from the review of its first full pass. Rows 39 to 45 come from the review
 of the power-recovery revision's plan (``plan.rst``, Power recovery), with
 results from its first full pass r40, and rows 46 to 49 from the reading of
-r40's final layout for the revision's closure (runs r42 to r47). The column "Covered
+r40's final layout for the revision's closure (runs r42 to r47). Rows 50 to
+53 are four cases of one deskew defect of release 1.3's RTL, which the
+deskew fix mends in all three configurations, and row 54 a check that
+passed below the figure it stands for. The column "Covered
 by" names the testbench run (``+test=NAME``) or flow step for the row, and
 the last column gives its result on release run r30 of release 1.3
 (``runs/r30-release.rst``), which signs off release 1.2's layout and the
@@ -601,6 +604,66 @@ run r37 of release 1.4 repeated (``runs/r37-release.rst``).
        counts from.
      - ``make GRADE=lp shift-clock-window``
      - 77 ps at FF and 160 ps at SS (r47).
+   * - 50
+     - sdi_rst_n while a line pair is read with link 2 131 words behind,
+       505 words into its line 1317. The raster waits at link 2's address
+       for a word that the flush has taken; links 0, 1 and 3 write line
+       1318 behind that address, overflow and drop its entry, so line pair
+       1318 is never sent and STATUS reads 0x1F.
+     - serious
+     - While a line pair is read, a full buffer with another link that has
+       written no word at the raster's address ends the pair as a short
+       line, with LINE_ERROR and no OVERFLOW (``eco/deskew_fix/rtl.patch``,
+       ``plan.rst``, Deskew and Resets).
+     - ``resets`` (``eco/deskew_fix/tb.patch``)
+     - Fails on release 1.3's RTL, passes with the fix: 1318 sent with a
+       frame start, STATUS 0x10 (r49).
+   * - 51
+     - Line 1500 carries 232 words on link 3 only. The raster waits at link
+       3's address 232 until its next line starts, links 0 to 2 overflow
+       behind it and drop line 1501's first word, so line pair 1501 is lost
+       and STATUS reads 0x1F.
+     - serious
+     - As row 50.
+     - ``line_errors``
+     - Fails on release 1.3's RTL, passes with the fix: 1501 sent, STATUS
+       0x10 (r49).
+   * - 52
+     - Line 1503 is missing on link 3, or line 1506 carries number 3554
+       there. Links 0 to 2 count their fill from an oldest entry that link
+       3 never matches, overflow after 256 words and remove it, so the
+       mismatch rule never sees it: STATUS reads 0x07 or 0x0F and no
+       LINE_ERROR.
+     - minor
+     - While no line pair is read, a buffer that is full counted from its
+       oldest entry drops that entry with LINE_ERROR and no OVERFLOW.
+     - ``line_errors``
+     - Fails on release 1.3's RTL, passes with the fix: STATUS 0x10 in both
+       (r49).
+   * - 53
+     - LINK_EN taken while links 0 to 2 are in the blanking after line 3346
+       and link 3, 155 words behind, is still in it. Link 3 alone counts
+       line 3347, whose entry fills its buffer: STATUS reads 0x08 on a link
+       that delivered every word. Core and SDI resets released between
+       skewed links do the same.
+     - minor
+     - As row 52: the entry is dropped with LINE_ERROR.
+     - ``resets``
+     - Fails on release 1.3's RTL, passes with the fix: 3348 sent, STATUS
+       0x10 (r49).
+   * - 54
+     - The shift clock window check failed only when a clock port failed at
+       zero offset, and printed PASS for any window: r40's 36 ps and r43's
+       11 ps passed against the 48 ps that ``integration.rst`` promises the
+       chip for every layout. The 1.33 GHz grade's first layout with the
+       deskew fix then read 45 ps at FF.
+     - serious
+     - The verdict fails below 48 ps at FF or SS (``WINDOW_FLOOR_PS``), and
+       the grade's layout constraints (``constraints/fast/layout.sdc``) give
+       every scan input that window as hold, as the revision's do.
+     - ``make shift-clock-window``, ``tests/cases/shift_window_below_floor``
+     - Fails on the bad input (36 ps at FF, 11 ps at SS) and on the grade's
+       first layout (45 ps, r50); passes on the three layouts of r51.
 
 Mutant survivors
 ----------------
@@ -751,3 +814,60 @@ function as it is, so the bench cannot see them:
        edge count on a netlist would report 116 edges below the required
        cycles.
      - Proved equivalent by the command.
+
+The deskew fix (``eco/deskew_fix/rtl.patch``) moves the lines of
+``deskew.sv``, so the same seed draws other mutants there. On the
+1.0625 GHz block and the grade (sign-off runs of r50, before the case below)
+the bench caught 26 of 30 and 17 of 20 in control logic. The survivors over
+all modules are release 1.3's 3, 9, 15 and 24, with the reasons above. In
+control logic three survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 16 14
+
+   * - #
+     - What the mutation does
+     - Case that tells it apart, or why there is none
+     - Run
+     - Result
+   * - 105
+     - ``deskew.sv`` line 98, link 2. The same mutation as release 1.3's
+       107: link 2 pops its ingress FIFO while its capture register is full.
+     - As for 107. A monitor over the twelve runs at both core periods
+       counted no cycle in which a word waited behind a full capture
+       register on any link.
+     - outside the specification
+     - Survived.
+   * - 108
+     - ``deskew.sv`` line 102, link 0. A reset or flush sets the capture
+       register valid instead of clearing it, so after sdi_rst_n link 0
+       judges its last word from before the flush. The first word after the
+       flush then counts as a line start, against the rule that it only
+       sets the reference.
+     - ``sdi_rst_n in the blanking`` (added to ``eco/deskew_fix/tb.patch``):
+       sdi_rst_n for 21 ns in the blanking after line 702 of every link.
+       Line pair 703 must not be sent, 704 must be sent with a frame start,
+       and STATUS must read 0x00. The mutant's extra line start on link 0
+       sets LINE_ERROR (STATUS 0x10). A core reset cannot show it, because
+       link_en is 0 when the stale word is taken.
+     - ``resets``
+     - Caught (on a copy with the mutation by hand; the revision's draw
+       names it 110).
+   * - 109
+     - ``command_sync.sv`` line 47. The core end's flush leaves out its own
+       reset and comes from the synchronized ring-end reset alone, which the
+       core reset presets, so it starts one core_clk cycle late.
+     - In that cycle a command can be delivered and acknowledged, but it
+       lands in core_control and staging while their reset, which has
+       priority, holds them. The ring end sees the core reset through its
+       own synchronizer no later than the acknowledge, so CMD_BUSY, the
+       request and every register read are the same. A test that asserted
+       core_rst_n in the cycle of a delivery, for a slot write, a commit and
+       a status clear, saw no difference at the ports.
+     - equivalent
+     - Survived.
+
+The revision's draw on its RTL with the fix (sign-off run of r50) caught 27
+of 30 and 18 of 20, the command proving 16 and 92 equivalent as before. Its
+survivors are 3, 9 and 24, 107 (105 above) and 110 (108 above).

@@ -148,12 +148,13 @@
    endtask
  
    task automatic run_thresholds();
-@@ -2051,6 +2143,74 @@
+@@ -2051,6 +2143,124 @@
      if (value != 8'h00) fail($sformatf("RING_STATUS %h after the resets", value));
      source_num_lines = source_pushed + 3;
      finish_traffic();
 +    sdi_reset_in_skewed_line();
 +    enable_between_skewed_links();
++    sdi_reset_in_blanking();
 +  endtask
 +
 +  // sdi_rst_n 505 words into line 1317 of link 2, which lags the others by 131 words
@@ -218,6 +219,55 @@
 +    if (output_time.exists(2)) fail("link enable between skewed links: line pair 3347 was sent");
 +    if (!sent_whole.exists(3)) fail("link enable between skewed links: line pair 3348 was not sent");
 +    expect_status(LINE_ERROR, 8'hef, "after a link enable between skewed links");
++    finish_traffic();
++    case_end();
++  endtask
++
++  // sdi_rst_n held for its minimum length in the blanking after line 702 of every link
++  task automatic sdi_reset_in_blanking();
++    int delay [4];
++    int first_word [4];
++    int last_word [4];
++    case_begin("sdi_rst_n in the blanking");
++    delay = '{3, 0, 6, 2};
++    new_source(960);
++    enable_link();
++    may_until = $realtime;
++    kind_loose_until = $realtime;
++
++    // Line 703 follows the reset, so its first word only sets the reference
++    seq_class[3] = MUST_NOT;
++    start_source(960, 1100, 700, 2160, 7, delay);
++
++    // Assert the reset once line pair 702 is sent whole
++    // The marker check allows the frame start of line pair 704, which is checked below.
++    wait_sent(2);
++    if (!sent_whole.exists(2)) fail("sdi_rst_n in the blanking: line pair 702 was not sent");
++    @(negedge sdi_clk);
++    #0.2;
++    for (int l = 0; l < 4; l++) first_word[l] = source_pos[l] - 1 - 2 * source_line_total;
++    kind_loose_until = $realtime + 1.5 * source_line_total * sdi_period;
++    sdi_rst_n = 1'b0;
++    #(SDI_RESET_NS);
++    sdi_rst_n = 1'b1;
++
++    // Check that every link is in blanking from the assertion to the third edge after the release
++    repeat (3) @(negedge sdi_clk);
++    for (int l = 0; l < 4; l++) begin
++      last_word[l] = source_pos[l] - 1 - 2 * source_line_total;
++      if (first_word[l] < source_line_words || last_word[l] >= source_line_total)
++        fail($sformatf("sdi_rst_n in the blanking: link %0d at words %0d to %0d of line 702", l,
++                       first_word[l], last_word[l]));
++    end
++    progress($sformatf("sdi_rst_n held for %0.0f ns from word %0d of line 702 on link 1, word %0d on link 2",
++                       SDI_RESET_NS, first_word[1], first_word[2]));
++
++    // Check that line pair 703 is skipped and line pair 704 starts a frame
++    wait_sent(4);
++    if (output_time.exists(3)) fail("sdi_rst_n in the blanking: line pair 703 was sent");
++    if (!sent_whole.exists(4)) fail("sdi_rst_n in the blanking: line pair 704 was not sent");
++    else if (!sent_frame_start[4]) fail("sdi_rst_n in the blanking: line pair 704 came with a line start");
++    expect_status(8'h00, 8'hff, "after sdi_rst_n in the blanking");
 +    finish_traffic();
 +    case_end();
    endtask
