@@ -30,9 +30,13 @@ SIGNOFF_CONFIG  ?= signoff/$(TOP).toml
 HANDOFF_NAME    ?= $(TOP)
 CORE_PERIOD_PS  ?= 941.176
 
-# INGRESS_BAND=1 holds each link's ingress FIFO to the west band during
-# global placement. The 1.33 GHz grade sets it (run r34).
-INGRESS_BAND    ?= 0
+# Each link's ingress FIFO is held to the west band during global placement,
+# as the floorplan plans. Left to the placer, the block's synthesis of the
+# deskew fix drew the FIFOs into the reassembly channels, and core_clk read
+# 45.6 ps of skew and 292.3 ps of insertion at SS against 41.4 and 288.0 ps
+# with the band (run r50), as in the 1.33 GHz grade (run r34). The revision
+# sets INGRESS_BAND=0.
+INGRESS_BAND    ?= 1
 
 .PHONY: all synth floorplan place route final signoff ci clean
 all: place

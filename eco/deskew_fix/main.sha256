@@ -1,1 +1,1 @@
-5252c9a944464d5f37e7afc9f3f43d6225b3abc5fa0c4ac7aaffc030aa952126  6_final.def
+078d40a7d0af39f2547b6f47a711b9a7ace346c73a6ba8e6ee640605116ed84e  6_final.def
