@@ -11,41 +11,28 @@ on four FRL lanes (4 x 36 bits, frl_clk at 277.78 MHz) on its east edge. A
 into two 64x256 staging macros. The die is 246.24 x 123.12 um with six
 macros.
 
-Release 1.4 holds two speed grades of the same function, for the same place
-in the chip floorplan:
+Release 1.5.1 holds three versions of the same function, for the same place
+in the chip floorplan. Each is release 1.3's RTL with the deskew fix
+(``plan.rst``, Deskew), synthesized and laid out anew:
 
-- **Release 1.3**, core_clk at 1.0625 GHz: release 1.2's layout (commit
-  a7ced5d) with a metal-only fix of two register-ring defects. A guarded
-  register write while the core end is in reset is refused and flags
-  CMD_DROPPED instead of being lost, and UNDERFLOW is set again after a
-  clear while an underflow goes on (``interface.rst``, Registers and
-  Commands). The fix adds, removes, moves and resizes no cell, and changes
-  the masks M1, V1, M2, V2 and M3 alone.
-- **The 1.33 GHz grade** (``frl_bridge_fast``), core_clk at 1.3333 GHz:
-  release 1.3's RTL, fix included, synthesized and laid out anew for
-  750 ps.
+- **The 1.0625 GHz block** (``frl_bridge``), core_clk at 1.0625 GHz, with
+  the status fix of release 1.3 and the deskew fix.
+- **The 1.33 GHz grade** (``frl_bridge_fast``), core_clk at 1.3333 GHz,
+  for a chip whose system PLL runs faster.
+- **The power-recovery revision** (``frl_bridge_lp``), core_clk at
+  1.0625 GHz with clock gates on the six macros and on 20 core_clk register
+  banks.
 
-Release 1.4 is commit 41129a2. Its release run r37, a ``make signoff``
-with ``--release`` from a clean checkout, gave SIGNOFF PASS for release
-1.2's layout, for release 1.3 and for the grade, with every one of the
-project's own checks passing on all three and no open item. Each layout
-rebuilt byte for byte, so release 1.3's figures below are those of its
-release run r30 and the grade's those of its sign-off run r36.
-
-Release 1.5 is commit ebc814c. It adds a power-recovery revision of the
-1.0625 GHz block (``frl_bridge_lp``): release 1.3's function with clock
-gates on the six macros and on 20 core_clk register banks, synthesized and
-laid out anew for the same place. Its figures below are those of its
-sign-off run r47, which gave SIGNOFF PASS in both modes with both power
-goals met; release run r48 rebuilt it byte for byte beside the other
-three layouts and signed all four off with ``--release``.
+Release 1.5.1 is commit a0654ef. Each version signed off with SIGNOFF PASS
+in run r51, and every one of the project's own checks passed with no open
+item. The figures below are those of the sign-off runs of r51 on the same
+layouts, with the project's own checks of those runs.
 
 Three versions side by side
 ---------------------------
 
-The grade and the revision take release 1.3's place unchanged at the chip's
-floorplan and supply. Their timing, power and layout inside the outline are
-their own.
+The three take release 1.3's place unchanged at the chip's floorplan and
+supply. Their timing, power and layout inside the outline are their own.
 
 .. list-table:: Equal in all three
    :header-rows: 1
@@ -69,103 +56,101 @@ their own.
      - six, at the same places and orientations
      - the floorplan script, sign-off placement
    * - function
-     - release 1.3's RTL in the grade, and with clock gates added in the
-       revision; each netlist is proved equal to its own RTL
+     - release 1.3's RTL with the deskew fix, and with clock gates added in
+       the revision; each netlist is proved equal to its own RTL
      - sign-off rtl and equiv, the bench (at 750 ps for the grade), the
        revision's gate proofs
    * - clocks other than core_clk, port budgets, ring, scan ports
-     - as release 1.3
+     - the same in all three
      - sign-off sdc and slack
 
-.. list-table:: What differs (revision from run r47)
+.. list-table:: What differs (r51)
    :header-rows: 1
 
    * - Item
-     - Release 1.3
+     - 1.0625 GHz block
      - 1.33 GHz grade
      - Revision
    * - core_clk period, setup uncertainty
      - 941.176 ps, 28.3 ps
      - 750 ps, 22.5 ps
-     - as release 1.3
+     - as the block
    * - setup slack at SS
-     - +167.1 ps
-     - +75.5 ps
-     - +212.0 ps
+     - +191.3 ps
+     - +75.3 ps
+     - +178.6 ps
    * - hold slack, worst (FF)
-     - +7.2 ps func, +8.1 ps shift
-     - +6.1 ps func, +6.1 ps shift
-     - +5.8 ps func and shift
+     - +7.1 ps (FF, func and shift)
+     - +6.8 ps (FF, func and shift)
+     - +4.3 ps func, +8.5 ps shift
    * - power at the workload (estimate)
-     - 49.6 mW
-     - 56.8 mW
+     - 49.5 mW
+     - 56.6 mW
      - 29.0 mW
    * - clock power at the workload
-     - 3.87 mW
-     - 4.89 mW
-     - 2.02 mW
+     - 3.79 mW
+     - 4.70 mW
+     - 2.07 mW
    * - static drop (estimate)
-     - VDD 1.74%, VSS 1.49%
-     - VDD 1.66%, VSS 1.62%
-     - VDD 1.25%, VSS 1.28%
+     - VDD 1.69%, VSS 1.64%
+     - VDD 1.63%, VSS 1.39%
+     - VDD 1.39%, VSS 1.36%
    * - M8 straps inside the block
      - at a 25 um pitch
      - four VDD and four VSS straps more, halfway between
-     - as release 1.3
+     - as the block
    * - clock gates (all LVT)
      - two, on the packer and the staging registers (ICGx1)
-     - as release 1.3
-     - 28: release 1.3's two, 20 register banks (ICGx1) and the six
-       macro clocks (ICGx4)
+     - as the block
+     - 28: the block's two, 20 register banks (ICGx1) and the six macro
+       clocks (ICGx4)
    * - placed cells, of them spares
-     - 43,126, 897 (39 groups)
-     - 43,093, 897 (39 groups of its own)
-     - 44,168, 897 (39 groups of its own)
+     - 44,376, 897 (39 groups)
+     - 43,271, 897 (39 groups of its own)
+     - 43,726, 897 (39 groups of its own)
    * - standard-cell area
-     - 6,899.6 um2
-     - 6,936.6 um2
-     - 6,968.1 um2
+     - 6,956.1 um2
+     - 6,945.7 um2
+     - 6,928.1 um2
    * - hold buffers
-     - 4.32% of cell area
-     - 4.99% of cell area
-     - 4.78% of cell area
+     - 5.35% of cell area
+     - 5.01% of cell area
+     - 4.08% of cell area
    * - core_clk skew and insertion at SS
-     - 42.6 and 288.2 ps
-     - 42.5 and 290.3 ps
-     - 44.4 and 299.1 ps
-   * - shift clock window
-     - 52 ps
-     - 48 ps
-     - 77 ps
+     - 41.4 and 288.0 ps
+     - 47.7 and 292.7 ps
+     - 52.9 and 306.1 ps
+   * - shift clock window at FF
+     - 51 ps
+     - 54 ps
+     - 63 ps
    * - Liberty, netlist, SPEF, SDC, GDS, spare list
-     - release 1.3's
+     - the block's
      - the grade's own
      - the revision's own
 
 The grade's M8 straps lie inside the block and under its M9 pins, so the
-chip sees no change in the abstract. The shift clock window is the one
-item that the chip must meet more closely for the grade (``integration.rst``,
-Shift clock). The revision's gates open with the core reset and with
-scan_en, so in shift it clocks every register and all six macros as
-release 1.3 does. With every gate open, its worst case for the chip's
-supply is estimated at 51.8 mW in r47 (``integration.rst``, The
-power-recovery revision).
+chip sees no change in the abstract. A chip that holds the four clock ports
+within 48 ps in shift serves all three (``integration.rst``, Shift clock).
+The revision's gates open with the core reset and with scan_en, so in shift
+it clocks every register and all six macros as the block does. With every
+gate open, its worst case for the chip's supply is estimated at 51.7 mW
+(``integration.rst``, The power-recovery revision).
 
 Views
 -----
 
-``make status-fix`` writes release 1.3's views into
-``build/eco/status_fix/handoff/``, ``make fast`` the grade's into
-``build/fast/handoff/`` and ``make lp`` the revision's into
-``build/lp/handoff/``. Release 1.3's files are named after the block and the
-others after their version. All three describe the one cell frl_bridge, so
-a chip takes any set without renaming an instance. ``integration.rst``
-describes each view and what the chip must provide.
+``make handoff`` writes the block's views into ``build/handoff/``,
+``make fast`` the grade's into ``build/fast/handoff/`` and ``make lp`` the
+revision's into ``build/lp/handoff/``. The block's files are named after
+the block and the others after their version. All three describe the one
+cell frl_bridge, so a chip takes any set without renaming an instance.
+``integration.rst`` describes each view and what the chip must provide.
 
 .. list-table::
    :header-rows: 1
 
-   * - Release 1.3
+   * - 1.0625 GHz block
      - 1.33 GHz grade
      - Revision
      - View
@@ -203,31 +188,23 @@ describes each view and what the chip must provide.
      - spare cells as placed, equal to ``spares/spares.txt``,
        ``spares/fast/spares.txt`` and ``spares/lp/spares.txt``
 
-``make status-fix-handoff-check``, ``make GRADE=fast handoff-check`` and
-``make GRADE=lp handoff-check`` read each set in a fresh timer session for
-each mode and corner. Release 1.3's views read within 6.0 ps of sign-off's
-setup slack and 0.9 ps of its hold slack, the grade's within 4.1 ps and
-1.0 ps, and the revision's within 14.8 ps and 0.9 ps (r47).
+``make handoff-check``, ``make GRADE=fast handoff-check`` and ``make
+GRADE=lp handoff-check`` read each set in a fresh timer session for each
+mode and corner. The block's views read within 6.1 ps setup, 0.2 ps hold of
+sign-off's setup and hold slack, the grade's within 6.0 ps setup, 0.3 ps
+hold, and the revision's within 6.4 ps and 1.1 ps (r51).
 
 Spare cells
 -----------
 
-Release 1.3 has 39 groups of 23 LVT spare cells (84.7 um2, 1.23% of the
-standard-cell area), and uses three cells of group g22:
-spare_g22_nand2_0 and spare_g22_inv_2 in the command guard, and the high
-tie spare_g22_tiehi_1, which still ties its row's spares and now also holds
-one input of the former underflow edge detector
-(``eco/status_fix/spares_used.txt``). Group g22 keeps 20 of its 23 cells
-and the other 38 groups all of theirs.
-
-The grade and the revision each have their own 39 groups of 23 cells
-(84.7 um2, 1.22% and 1.19%), derived from their own placement by the same
+Each version has its own 39 groups of 23 LVT spare cells (84.7 um2, about
+1.2% of the standard-cell area), derived from its own placement by the same
 generator, all unused. Every register of each version lies within 30 um of
-a group. A later fix can use them by
-changing the wiring layers alone. To ask for one, send the netlist edit as
-``integration.rst`` (Spare cells and metal-only fixes) describes. A fix of
-the grade starts from its released final DEF, whose hash is
-``grades/fast/final.sha256`` (``make GRADE=fast grade-final-check``).
+a group. A later fix can use them by changing the wiring layers alone. To
+ask for one, send the netlist edit as ``integration.rst`` (Spare cells and
+metal-only fixes) describes. A fix starts from the released final DEF,
+whose hash is in ``eco/deskew_fix/`` (``main.sha256``, ``fast.sha256``,
+``lp.sha256``, checked by ``make grade-final-check``).
 
 Hold buffers
 ------------
@@ -240,20 +217,20 @@ Hold buffers
      - Area
      - Share of standard-cell area
      - Limit
-   * - release 1.3
-     - 3,554
-     - 298.2 um2 of 6,899.6 um2
-     - 4.32%
+   * - 1.0625 GHz block
+     - 4,422
+     - 372.4 um2 of 6,956.1 um2
+     - 5.35%
      - under 8%
    * - 1.33 GHz grade
-     - 4,089
-     - 346.2 um2 of 6,936.6 um2
-     - 4.99%
+     - 4,196
+     - 348.1 um2 of 6,945.7 um2
+     - 5.01%
      - under 8%
-   * - revision (r47)
-     - 3,821
-     - 333.2 um2 of 6,968.1 um2
-     - 4.78%
+   * - revision
+     - 3,227
+     - 283.0 um2 of 6,928.1 um2
+     - 4.08%
      - under 8%
 
 The count is of the cells that hold repair inserted (``make hold-share``).
@@ -270,9 +247,9 @@ these are cycle counts; its timing is sign-off's.
 
    * - Figure
      - Limit
-     - Release 1.3
+     - 1.0625 GHz block
      - 1.33 GHz grade
-     - Revision (r47)
+     - Revision
    * - reassembly-buffer read to lane FIFO write of the group's last
        character
      - at most 10 core_clk cycles

@@ -8,15 +8,13 @@ north edge. This page lists what the chip around the block must provide.
 Hand-off views
 --------------
 
-``make status-fix`` builds the views below into
-``build/eco/status_fix/handoff/`` from release 1.3's layout, the fix of
-release 1.2, and ``make handoff`` into ``build/handoff/`` from release
-1.2's. The LEF, pin files and spare list of the two are the same. The
+``make handoff`` builds the views below into ``build/handoff/`` from the
+1.0625 GHz block's layout, release 1.3's function with the deskew fix. The
 1.33 GHz grade's views, built by ``make fast`` into ``build/fast/handoff/``,
 and the power-recovery revision's, built by ``make lp`` into
 ``build/lp/handoff/``, carry the same contents under their own names
 (frl_bridge_fast.gds, frl_bridge_lp_ss.lib and so on), and describe the
-same cell frl_bridge.
+same cell frl_bridge with the same LEF and pin files.
 
 .. list-table::
    :header-rows: 1
@@ -75,30 +73,30 @@ register behind a clock gate would be clocked.
 ``make handoff-check`` reads the views in a fresh timer session for each
 mode and corner and fails on a missing or broken view, a warning about an
 object, an unconstrained endpoint or a negative slack. It prints the worst
-slacks beside those of the sign-off run on the same GDS
-(``make status-fix-handoff-check`` for release 1.3's views). On both
-layouts (runs r26 and r29) the views read setup slack within 6.0 ps and
-hold slack within 0.9 ps of sign-off's, which extracts its own parasitics. On an
+slacks beside those of the sign-off run on the same GDS. On the three
+layouts of run r51 the views read setup slack within 6.4 ps and
+hold slack within 1.1 ps of sign-off's, which extracts its own
+parasitics. On an
 earlier layout, with sign-off's SPEF in place of frl_bridge.spef, the two
 agreed to 0.1 ps at SS in functional mode.
 
 The 1.33 GHz grade
 ------------------
 
-The grade (``frl_bridge_fast``) is release 1.3's function with core_clk at
-1.3333 GHz, for a chip whose system PLL runs faster. It fits release 1.3's
+The grade (``frl_bridge_fast``) is the block's function with core_clk at
+1.3333 GHz, for a chip whose system PLL runs faster. It fits the block's
 place in the chip floorplan as it is: the LEF, the four pin files, the
 supply pins on M9 and the bump points are the same, and the register ring,
 the SDI and FRL port budgets, the other three clocks and the scan shift
-clock of 100 MHz are those of release 1.3. To take it in place of release
-1.3, change the following.
+clock of 100 MHz are the block's. To take it in place of the 1.0625 GHz
+block, change the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - 1.33 GHz grade
+     - 1.0625 GHz block (r51)
+     - 1.33 GHz grade (r51)
    * - core_clk
      - 1.0625 GHz (941.176 ps), 28.3 ps of setup uncertainty
      - 1.3333 GHz (750 ps), 22.5 ps of setup uncertainty
@@ -112,14 +110,14 @@ clock of 100 MHz are those of release 1.3. To take it in place of release
        pins_south.txt
      - the same files (frl_bridge_fast.lef is equal to frl_bridge.lef)
    * - power at the workload (estimate)
-     - 49.6 mW
-     - 56.8 mW
+     - 49.5 mW
+     - 56.6 mW
    * - static drop inside the block (estimate)
-     - VDD 1.74%, VSS 1.49%
-     - VDD 1.66%, VSS 1.62%
+     - VDD 1.69%, VSS 1.64%
+     - VDD 1.63%, VSS 1.39%
    * - shift clock window at the clock pins
-     - 52 ps
-     - 48 ps
+     - 51 ps
+     - 54 ps
 
 The 22.5 ps of setup uncertainty is 3% of the period and is the whole
 allowance for the clock source at the core_clk pin. The PLL's peak
@@ -128,33 +126,32 @@ distribution adds ahead of the pin, must stay within it. Hold uncertainty
 is 8 ps in both grades. The grade's timing, bench and power are signed off
 at 750 ps only, and no period between the two grades' was run.
 
-The grade draws 56.8 mW at the workload (run r36): 40.3 mW in the six
-macros, whose clocks are not gated and scale with the frequency, 4.9 mW in
-the clock trees and 0.8 mW of leakage. Its static drop is 1.66% on VDD and
-1.62% on VSS, against release 1.3's 1.74% and 1.49%, with four VDD and four
-VSS M8 straps added halfway between release 1.3's, inside the core. The M9
+The grade draws 56.62 mW at the workload (run r51): 40.4 mW in the six
+macros, whose clocks are not gated and scale with the frequency, 4.70 mW in
+the clock trees and 0.8 mW of leakage. Its static drop is 1.63% on VDD and
+1.39% on VSS, against the block's 1.69% and 1.64%, with four VDD and four
+VSS M8 straps added halfway between the block's, inside the core. The M9
 straps, which are the supply pins, and the bump points are unchanged, so
 the chip's bump plan serves both grades. The drops of the levels add, so
-with a chip budget of 2% per rail the grade leaves 0.34 points on VDD and
-0.38 on VSS.
+with a chip budget of 2% per rail the grade leaves 0.37 points on VDD and
+0.61 on VSS.
 
 The power-recovery revision
 ---------------------------
 
-The revision (``frl_bridge_lp``, release 1.5) is release 1.3's
-function at 1.0625 GHz with clock gates on the six macros and on 20 core_clk
-register banks. It fits release 1.3's place as the grade does: the LEF, the
-four pin files, the supply pins, the bump points, the four clocks, the port
-budgets, the register ring and the scan ports are those of release 1.3. Its
-figures here are those of its sign-off run r47 and of the flow's estimates
-on the same layout.
+The revision (``frl_bridge_lp``) is the block's function at 1.0625 GHz with
+clock gates on the six macros and on 20 core_clk register banks. It fits
+the block's place as the grade does: the LEF, the four pin files, the
+supply pins, the bump points, the four clocks, the port budgets, the
+register ring and the scan ports are the block's. Its figures here are those
+of its sign-off run r51 and of the flow's estimates on the same layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - Revision (r47)
+     - 1.0625 GHz block (r51)
+     - Revision (r51)
    * - views to swap
      - frl_bridge.gds, .v, .spef, _ss.lib, _tt.lib, _ff.lib, _func.sdc,
        _shift.sdc, _spares.txt
@@ -163,35 +160,34 @@ on the same layout.
    * - views that stay
      - frl_bridge.lef, pins_west.txt, pins_east.txt, pins_north.txt,
        pins_south.txt
-     - the same files (frl_bridge_lp.lef is equal to frl_bridge.lef but
-       for the order of its pins)
+     - the same files (frl_bridge_lp.lef is equal to frl_bridge.lef)
    * - power at the workload (estimate)
-     - 49.6 mW
+     - 49.5 mW
      - 29.0 mW
    * - power with every clock gate open (estimate by the flow)
      - not estimated
-     - 51.8 mW
+     - 51.7 mW
    * - static drop at the workload (estimate)
-     - VDD 1.74%, VSS 1.49%
-     - VDD 1.25%, VSS 1.28%
+     - VDD 1.69%, VSS 1.64%
+     - VDD 1.39%, VSS 1.36%
    * - static drop with every clock gate open (estimate by the flow)
      - not estimated
-     - VDD 1.87%, VSS 1.51%
+     - VDD 1.75%, VSS 1.59%
    * - power in scan shift at 100 MHz (estimate by the flow)
      - not estimated
      - 25.4 mW
    * - shift clock window at the clock pins
-     - 52 ps
-     - 77 ps
+     - 51 ps
+     - 63 ps
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The revision draws 28.98 mW at the workload (sign-off power at TT, run
-r47). It is an estimate, because the macros have typical-only views. Of it,
+The revision draws 29.03 mW at the workload (sign-off power at TT, run
+r51). It is an estimate, because the macros have typical-only views. Of it,
 18.0 mW are the 3 mW per macro that the specification counts, 3.1 mW the
-macros' own Liberty power, 2.02 mW the clock trees, 4.2 mW the registers
-and 1.6 mW the logic.
+macros' own Liberty power, 2.07 mW the clock trees, 4.2 mW the registers
+and 1.7 mW the logic.
 
 The workload is the testbench's workload run (``+test=workload +seed=1``),
 which sign-off runs on the routed netlist. It lasts 110.8 us, or 117,653
@@ -204,7 +200,7 @@ beforehand and 8 packets are sent. Pixels come from a hash of the seed and
 their position, so the data toggles more than real video would.
 
 The gates open in these shares of the cycles (``make GRADE=lp
-gate-count-routed`` on the routed netlist, r47). Each share includes the
+gate-count-routed`` on the routed netlist, r51). Each share includes the
 116 cycles of the core reset at the start, in which every gate is open.
 
 .. list-table::
@@ -242,7 +238,7 @@ activity.
 with the kit's TT Liberty and the macros' typical views, takes each pin's
 activity from the revision's sign-off run of the workload, and adds the
 specification's 3 mW per macro. It first sums the workload as it ran,
-which gives 29.03 mW, 0.18% above sign-off's figure. It reads the same
+which gives 29.08 mW, 0.19% above sign-off's figure. It reads the same
 activity on the same layout, but the flow's SPEF and the hand-off
 constraints in place of sign-off's own, and this agreement is the
 estimate's calibration. It then makes every gate's output and the tree below
@@ -253,7 +249,7 @@ still decide what each register takes.
 .. list-table::
    :header-rows: 1
 
-   * - Part, r47 (mW)
+   * - Part, r51 (mW)
      - Workload
      - Every gate open
    * - macros, 3 mW each
@@ -263,47 +259,44 @@ still decide what each register takes.
      - 3.06
      - 17.94
    * - clock trees and gates
-     - 2.05
-     - 5.18
+     - 2.11
+     - 5.15
    * - registers
-     - 4.21
-     - 8.95
+     - 4.19
+     - 8.93
    * - logic
-     - 1.70
-     - 1.70
+     - 1.72
+     - 1.72
    * - total
-     - 29.03
-     - 51.77
+     - 29.08
+     - 51.73
 
-With every gate open the revision draws 2.2 mW more than release 1.3 at the
-workload. Release 1.3's packer and staging gates, which the revision keeps,
-still close there (the staging unit alone draws 0.72 mW more when open),
-and the revision's clock trees draw 5.18 mW with every gate open against
-release 1.3's 3.87 mW.
+With every gate open the revision draws 2.3 mW more than the
+1.0625 GHz block at the workload. The block's packer and staging gates,
+which the revision keeps, still close there, and the revision's clock trees
+draw 5.15 mW with every gate open against the block's 3.79 mW.
 
 The same target then solves the static drop with the flow's grid analysis
 (OpenROAD's, on the final DEF) at each power, with the layout flow's layer
-resistances and sign-off's bump points. On r47's layout at the workload it
-gives 1.20% on VDD and 1.23% on VSS, 0.05 points below sign-off's 1.25% and
-1.28%, because the flow takes 0.336 and 0.356 ohms per square for M8 and M9
+resistances and sign-off's bump points. On r51's layout at the workload it
+gives 1.34% on VDD and 1.32% on VSS, 0.05 and 0.04 points below sign-off's
+1.39% and 1.36%, because the flow takes 0.336 and 0.356 ohms per square for M8 and M9
 where sign-off takes 0.401 (on r40's layout, 0.401 brought the flow within
 0.01 points of sign-off). Its other figures read low by about as much. With
-every gate open it gives 1.87% on VDD, worst beside the buffers of the lane
-storage's gates at the east edge (227.7, 58.6 um), and 1.51% on VSS,
-worst beside the core_clk hub (146.3, 61.0 um). The drops of the levels add,
-so with a chip budget of 2% per rail this worst case leaves about 0.08
-points on VDD and 0.44 on VSS with sign-off's resistances. The east edge's
-figure rose from 1.69% on r40's layout, where the lane storage's leaves hung
-below each gate itself.
+every gate open it gives 1.75% on VDD, worst beside the lane storage's gates
+at the east edge (227.6, 58.1 um), and 1.59% on VSS, worst beside the
+core_clk hub (145.7, 61.6 um). The drops of the levels add, so with a chip
+budget of 2% per rail this worst case leaves about 0.20 points on VDD and
+0.36 on VSS with sign-off's resistances.
 
 Scan shift
 ~~~~~~~~~~
 
 Each gate takes scan_en as its test enable, so shift opens all 28 of them,
 and the tester clock reaches every register and all six macros, as in
-release 1.3. With every register and macro output and every scan input
+the block. With every register and macro output and every scan input
 changing in half the shift cycles, the other inputs held and the resets
-released, the revision draws 25.4 mW in shift at 100 MHz (r47, estimate by
+released, the revision draws 25.4 mW in shift at 100 MHz (r51, estimate by
 the flow, ``make lp-estimates``). Of it, 18.0 mW are the 3 mW per macro that
 the specification counts, 2.4 mW the macros' Liberty power, 0.7 mW the
 clock trees, 2.3 mW the registers and 2.0 mW the logic. The flow's grid
@@ -426,89 +419,54 @@ Shift clock
 -----------
 
 During shift, each of the four clock ports must see the tester clock within
-52 ps of every other port, measured at the block's pins, and within 48 ps
-for the 1.33 GHz grade. The bound is set by
-the hold budgets of the scan ports, which count from the block's mean clock
-arrival, a core_clk macro clock pin on this layout. scan_in[5], which
-starts an sdi_clk chain, fails first when core_clk is early or sdi_clk
-late, and scan_out[15] when ring_clk is early or core_clk late. The scan
-links between domains pass through lockup latches and tolerate about 4.4 ns,
-which is why frl_clk, whose chains reach no scan port, can move much further.
-Every scan port keeps 35 ps of hold in shift mode, which the layout's ECO
-stage pads where needed. Releases 1.0 and 1.1 allowed 30 and 29 ps.
+48 ps of every other port, measured at the block's pins. That window serves
+all three layouts: ``make shift-clock-window`` (with ``GRADE`` unset, fast
+or lp) measures each layout's window at FF and SS and fails below 48 ps.
+The bound is set by the hold budgets of the scan ports, which count from the
+block's mean clock arrival, the clock pin of a register near the mean over
+all four trees. A scan input fails first when its own domain's port is late,
+and a scan output when its domain's port is early. The scan links between
+domains pass through lockup latches and tolerate about 4.4 ns, which is why
+frl_clk, whose chains reach no scan port, can move much further. Every scan
+port keeps 35 ps of hold in shift mode, which the layout's ECO stage pads
+where needed, and the grade's and the revision's layout constraints give
+every scan input the 48 ps window as hold as well, so their windows do not
+rest on which register shift mode counts from.
 
-The table gives how far one port can move with the other three balanced.
-Each figure is the smallest at FF and SS, with the layout flow's parasitics
-and, in brackets, with those that sign-off extracts (release run r26). You
-can derive the figures again for a new layout with
-``make shift-clock-window``. The grade's window is 48 ps at FF, where
-core_clk late and ring_clk early both end it (``make GRADE=fast
-shift-clock-window``, run r36). Its scan ports count from a raster read
-register's clock pin as their mean arrival. The cause of the 4 ps against
-release 1.3 was not traced. A chip that holds the four ports within 48 ps
-serves both grades.
+The table gives how far one port can move with the other three balanced,
+at FF with the layout flow's parasitics (run r51). The windows at SS are
+wider: 115 ps for the block, 121 ps for the grade
+and 144 ps for the revision.
 
-.. list-table::
+.. list-table:: Window at FF (r51), ps
    :header-rows: 1
 
    * - Port
-     - Early by at most (ps)
-     - Late by at most (ps)
-     - Limiting path
+     - Block, early and late
+     - Grade, early and late
+     - Revision, early and late
    * - core_clk
-     - 52 (54)
-     - 55 (54)
-     - scan_in[5] hold; scan_out[15] hold
+     - 60 and 51
+     - 94 and 54
+     - 100 and 63
    * - sdi_clk
-     - 62 (66)
-     - 52 (54)
-     - scan_out[3] hold; scan_in[5] hold
+     - 51 and 62
+     - 75 and 94
+     - 63 and 66
    * - frl_clk
-     - 4,438 (4,437)
-     - 4,579 (4,581)
-     - lockup latch setup (scan_lockup_core_frl, scan_lockup_frl_ring)
+     - 4,578 and 4,634
+     - 4,561 and 4,643
+     - 4,544 and 4,657
    * - ring_clk
-     - 55 (54)
-     - 59 (58)
-     - scan_out[15] hold; scan_in[15] hold
-
-The power-recovery revision's window is 77 ps at FF and 160 ps at SS
-(``make GRADE=lp shift-clock-window``, run r47), with the flow's
-parasitics. Its scan ports count from an sdi_clk register, and ring_clk
-early (scan_out[15] hold) and sdi_clk late end it at FF. The revision's
-layout constraints give every scan input 48 ps of hold over its own
-domain's mean arrival, so its window does not rest on which register shift
-mode counts from. A chip that holds the four ports within 48 ps therefore
-serves all three layouts.
-
-.. list-table:: The revision's window at FF (r47)
-   :header-rows: 1
-
-   * - Port
-     - Early by at most (ps)
-     - Late by at most (ps)
-     - Limiting path
-   * - core_clk
-     - 109
-     - 93
-     - scan_out[5] hold; scan_in[8] hold
-   * - sdi_clk
-     - 88
-     - 77
-     - scan_in[15] hold; scan_out[15] hold
-   * - frl_clk
-     - 4,559
-     - 4,648
-     - lockup latch setup (scan_lockup_core_frl, scan_lockup_frl_ring)
-   * - ring_clk
-     - 77
-     - 88
-     - scan_out[15] hold; scan_in[15] hold
+     - 54 and 60
+     - 54 and 103
+     - 66 and 95
 
 The window check times shift mode as OpenSTA does, which passes no edge
 through a clock gate whose test enable is held, so the registers behind the
-revision's 28 gates take no part in it. Sign-off times them, and its shift
-hold passes at +5.8 ps, but how far their clock ports may move is not
+clock gates (the packer's and staging's in every layout, all 28 gates' in
+the revision) take no part in it. Sign-off times them, and its shift hold
+passes in all three layouts, but how far their clock ports may move is not
 measured.
 
 Sink requirements
@@ -550,11 +508,9 @@ serves as one. Every register of the block lies within 30 um (Manhattan) of
 a group's centre, and the ring node, core control and the packer head have
 a group beside them.
 
-Release 1.3 is such a fix. It uses spare_g22_nand2_0, spare_g22_inv_2 and
-the high tie spare_g22_tiehi_1, which still ties its row's spares as well.
-Group g22 has 20 of its 23 cells left (2 SDFHx1, 2 BUFx2, 3 INVx1,
-NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5, XOR2xp5,
-XNOR2xp5, AO22x1 and three ties), and the other 38 groups all of theirs.
+Each of the three layouts has its own 39 groups, placed from its own
+placement, and uses none of their cells. Release 1.3 was such a fix, on
+release 1.2's layout, with three spares of group g22.
 
 To ask for a metal-only fix, send the change as an edit of frl_bridge.v:
 the nets to cut, the spares to use by their names in frl_bridge_spares.txt,
@@ -567,16 +523,19 @@ and no new wire runs beside a clock wire, and their wiring is spliced into
 the released DEF. Its sign-off configuration holds the cells, their places,
 the pins, the outline, the clock trees and every layer above the changed
 ones to the release (``[frozen]``), and proves the new netlist equal to the
-changed RTL. Release 1.3 changed the masks M1, V1, M2, V2 and M3 only. You
+changed RTL. Release 1.3 changed the masks M1, V1, M2, V2 and M3 only. A
+fix starts from a final DEF that rebuilds to its hash in
+``eco/deskew_fix/`` (``make grade-final-check``). You
 then receive a new GDS, netlist, SPEF, timing models and constraints. The
 LEF and the pin files stay as they are.
 
 Power
 -----
 
-The block draws 49.6 mW at the workload (run r26), of which the six macros'
-3 mW each and their Liberty power make 36.0 mW and the clock trees 3.9 mW. The macro figures rest on
-the fakeram's typical-only model, so power and drop are estimates.
+The block draws 49.48 mW at the workload (run r51), of which the six macros'
+3 mW each and their Liberty power make 36.0 mW and the clock trees 3.79 mW.
+The macro figures rest on the fakeram's typical-only model, so power and
+drop are estimates.
 
 The supply pins are the M9 straps, 2 um wide at a 25 um pitch. Sign-off
 feeds them from bump rows on the rails' own M8 straps, 50 um apart for each
@@ -586,9 +545,9 @@ written by ``scripts/power_sources.py``). VDD then has two rows over the
 block and VSS three. Place the chip's bumps the same way, or time the drop
 again with your own bump plan.
 
-With these bumps the block's own static drop is 1.74% on VDD and 1.49% on
-VSS (run r26), against its limit of 2% of 0.7 V per rail. The drops of the
+With these bumps the block's own static drop is 1.69% on VDD and 1.64% on
+VSS (run r51), against its limit of 2% of 0.7 V per rail. The drops of the
 levels add, so the chip's drop from its supply to these bumps comes on top.
-If the chip's budget per rail is 2% in all, the block leaves it 0.26 points
-on VDD and 0.51 on VSS. A wider budget at chip level, or a third VDD bump
+If the chip's budget per rail is 2% in all, the block leaves it 0.31 points
+on VDD and 0.36 on VSS. A wider budget at chip level, or a third VDD bump
 row over the reassembly stack, would give more room.

@@ -1193,7 +1193,8 @@ settings as variables (``make GRADE=fast``, ``grades/fast/grade.mk``):
      - 1.33 GHz grade
    * - RTL
      - rtl/, with the status fix as a metal-only change
-     - the status fix's patched copy, synthesized whole
+     - the status fix's patched copy, synthesized whole (with the deskew
+       fix's patch as well since release 1.5.1)
    * - constraints
      - ``constraints/``
      - ``constraints/fast/``: core_clk 750 ps and 22.5 ps, then the shared files
@@ -1306,9 +1307,8 @@ Hold, clock trees and power
 
 The grade derives its core_clk trunk and spare groups from its own
 placement with the generators of release 1.2 (ten register taps, the west
-one for the FIFOs' read sides in the band; 39 spare groups of 23 cells).
-Release 1.2's lists stay, since release 1.2's final DEF, the base of the
-status fix, is rebuilt from them byte for byte.
+one for the FIFOs' read sides in the band; 39 spare groups of 23 cells),
+into lists of its own.
 
 Release 1.2 uses 49.6 mW at the workload. Clock energy scales with the
 frequency, above all the six ungated macro clocks (2.69 pJ a cycle each,
@@ -1853,6 +1853,47 @@ class's cause and the attempts on it.
    The revision's final layout (run r47), without its wires, coloured as
    the layout above. Drawn by ``flow/frl_bridge/picture.py`` (``make
    GRADE=lp picture``).
+
+Deskew fix (release 1.5.1)
+--------------------------
+
+Release 1.5.1 mends deskew as Deskew above states: a line pair that waits
+on a link whose line can no longer arrive ends as a short line, and an
+oldest table entry that fills its buffer while no pair is read is dropped,
+both with LINE_ERROR and no OVERFLOW. The fix is a patch of release 1.3's
+RTL (``eco/deskew_fix/rtl.patch``), so it applies to every configuration
+built from that RTL, and each is synthesized and laid out anew by the same
+scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sources
+     - Layout settings
+   * - 1.0625 GHz block (``frl_bridge``)
+     - rtl/ with the status fix's and the deskew fix's patches
+       (``build/src``)
+     - release 1.3's die as given, ingress FIFOs held to the west band,
+       ``trunk/core_clk.txt`` and ``spares/spares.txt`` derived anew
+   * - 1.33 GHz grade (``frl_bridge_fast``)
+     - the same sources, at 750 ps
+     - as in release 1.4, with the scan input window of the layout
+       constraints (``constraints/fast/layout.sdc``) and its lists derived
+       anew
+   * - revision (``frl_bridge_lp``)
+     - rtl/ with the status fix's, the revision's and the deskew fix's
+       patches (``build/lp/src``)
+     - as in release 1.5, with its lists derived anew
+
+The status fix's metal-only change on release 1.2's layout is no longer
+built, because the block now carries that fix in its own synthesis; its
+edits and configuration stay in ``eco/status_fix/`` and run at commit
+ebc814c. The frozen checks hold the block's ports, pins, pin order and
+outline to release 1.1's and the other two to the block's, and the final
+DEF hashes are in ``eco/deskew_fix/``. The figures of the three layouts
+(run r51) are in the README's targets table and in ``handoff.rst``; the
+figures in the sections above are those of each release's own layout.
 
 Budgets
 -------

@@ -528,8 +528,41 @@ file.
      - 43,126; 43,093; 44,168
      - 6,899.6; 6,936.6; 6,968.1
      - ``r48-release.rst``
+   * - r49
+     - b5fdf76
+     - deskew fix's bench cases: the twelve runs on release 1.3's RTL and on the fix; four cases fail before and pass after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r49-deskew-fix-cases.rst``
+   * - r50
+     - b5fdf76
+     - the three configurations with the deskew fix laid out anew; the block's and the grade's first sign-off runs, the revision's own checks: frozen logic dropped, the grade's shift window of 45 ps mended, the block's FIFOs held to the west band
+     - 203.4 (block), 63.9 (grade), 178.6 (revision)
+     - 0
+     - 5.2, 7.3, 4.3
+     - 0
+     - 0 judged
+     - 44,304; 43,039; 43,726
+     - 6,977.2; 6,925.6; 6,928.1
+     - ``r50-deskew-fix-layouts.rst``
+   * - r51
+     - a0654ef
+     - sign-off of the three layouts with the deskew fix, ``--record``, each with its own checks: SIGNOFF PASS for all three, every own check passed, revision's power goals met
+     - 191.3 (block), 75.3 (grade), 178.6 (revision)
+     - 0
+     - 7.1, 6.8, 4.3
+     - 0
+     - 0 judged
+     - 44,376; 43,271; 43,726
+     - 6,956.1; 6,945.7; 6,928.1
+     - ``r51-signoff.rst``
 
-``signoff.csv`` holds the figures that the sign-off command recorded for the power-recovery revision in r47 (after r40's, which its closure moved), for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
+``signoff.csv`` holds the figures that the sign-off command recorded for the three layouts with the deskew fix in r51, after those of the power-recovery revision in r47 (after r40's, which its closure moved), for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 
 RTL freeze
 ----------

@@ -7,22 +7,36 @@ number in four reassembly buffers, rebuilds each 8K line pair, averages its
 chroma to 4:2:0, and sends it east as 18-bit characters with RS(255,251)
 parity on four FRL lanes. A register ring on the north edge configures it and
 loads its InfoFrames. The core clock is 1.0625 GHz, and the block holds
-43,126 placed cells, 897 of them spare cells (three of which release 1.3's
-fix uses), and six SRAM macros. A second speed grade of the same function
-runs the core clock at 1.3333 GHz in the same outline, and a power-recovery
-revision runs it at 1.0625 GHz with clock gates on its macros and idle
-register banks, at 29.0 mW against 49.6 mW.
+44,376 placed cells, 897 of them spare cells, and six SRAM macros. A
+second speed grade of the same function runs the core clock at 1.3333 GHz in
+the same outline, and a power-recovery revision runs it at 1.0625 GHz with
+clock gates on its macros and idle register banks, at 29.0 mW against
+49.5 mW.
 
 ![Placed layout: macros outlined, registers coloured by unit, spare groups in magenta, pins in red](doc/layout.png)
 
-The picture shows release 1.3's final layout without its wires. Registers are coloured
+The picture shows the 1.0625 GHz block's final layout (run r51) without its
+wires. Registers are coloured
 by unit: ingress blue, deskew teal, raster green, packer orange, staging
 violet, lane FIFO and egress red, ring node and control brown, hold buffers
 dark grey. The 39 spare groups are the short magenta bars. Other logic is
 light grey, and the pins are red ticks on the edges. The core_clk tree is
-drawn in [doc/plan.rst](doc/plan.rst) (Core clock tree), and the 1.33 GHz
-grade's layout in [runs/r36-fast-signoff.rst](runs/r36-fast-signoff.rst),
-and the revision's in [runs/r47-lp-closure.rst](runs/r47-lp-closure.rst).
+drawn for release 1.2 in [doc/plan.rst](doc/plan.rst) (Core clock tree),
+and the 1.33 GHz grade's and the revision's layouts of r51 in
+[runs/r51-signoff.rst](runs/r51-signoff.rst).
+
+**Release 1.5.1** is commit a0654ef. It mends a deskew defect of release
+1.3's RTL in all three configurations, each synthesized and laid out anew
+for release 1.3's place ([Changes in release
+1.5.1](#changes-in-release-151)). A line pair that can no longer complete,
+because sdi_rst_n flushed a link or a link cut its line short, now ends as a
+line error without costing the next complete line pair, and a line that one
+link loses, misnumbers or counts alone sets LINE_ERROR instead of OVERFLOW
+on the links that delivered their words. Each of the three signed off with
+SIGNOFF PASS, and every one of the project's own checks passed on each
+([runs/r51-signoff.rst](runs/r51-signoff.rst)). The block now carries
+release 1.3's status fix in its own synthesis, so the metal-only change on
+release 1.2's layout leaves the build.
 
 **Release 1.5** is commit ebc814c. It adds the power-recovery revision of
 the 1.0625 GHz block (`frl_bridge_lp`, `make GRADE=lp`): release 1.3's
@@ -37,8 +51,7 @@ PASS for release 1.2's layout, the fix, the 1.33 GHz grade and the
 revision, with nothing open; every one of the project's own checks passed
 on all four, and each final DEF matched its hash
 ([runs/r48-release.rst](runs/r48-release.rst)). CI took 9 min 8 s on a
-clean clone of the commit that records r48. The commits after ebc814c change
-no part of any layout.
+clean clone of the commit that records r48.
 
 **Release 1.4** is commit 41129a2 (run r37). It holds two speed grades of
 this block for the same place in the chip floorplan: release 1.3, at
@@ -49,11 +62,10 @@ release 1.5's run rebuilds and signs them off again.
 
 **Release 1.3** is commit 031b670 (run r30). It is release 1.2's layout
 with a metal-only fix of two register-ring defects, made with spare cells
-([Changes in release 1.3](#changes-in-release-13)). `make signoff` still
-rebuilds release 1.2's layout and the fix byte for byte and signs off
-both. **Release 1.2** is commit a7ced5d (run r26), and stays the base of
-the fix: the fix starts only from a final DEF with release 1.2's hash
-(`eco/status_fix/base.sha256`). **Release 1.1** is commit 8c58e25 (run r16)
+([Changes in release 1.3](#changes-in-release-13)). The fix starts only
+from a final DEF with release 1.2's hash (`eco/status_fix/base.sha256`), and
+`make status-fix` at commit ebc814c, the last that builds it, rebuilds both
+byte for byte. **Release 1.2** is commit a7ced5d (run r26). **Release 1.1** is commit 8c58e25 (run r16)
 and **release 1.0** commit 92068af (run r11). `make release-1.2`, `make
 release-base` (1.1) and `make release-1.0` rebuild each one's final layout
 from its commit in `build/release-<n>/`, checked against the hash of the
@@ -67,6 +79,88 @@ integration are in [doc/integration.rst](doc/integration.rst) and the
 one-page hand-off note for release 1.3, the grade and the revision is [doc/handoff.rst](doc/handoff.rst).
 The runs that decided something are in [runs/](runs/README.rst). The tools
 that run each step are listed in [tools/README.rst](tools/README.rst).
+
+## Changes in release 1.5.1
+
+Release 1.3's deskew lost a whole, correctly numbered line pair in two
+cases, and set OVERFLOW on links that had delivered every word in two more
+([runs/r49-deskew-fix-cases.rst](runs/r49-deskew-fix-cases.rst)):
+
+| Case | Release 1.3 | Release 1.5.1 |
+|---|---|---|
+| sdi_rst_n while a line pair is read, one link 131 words behind | next line pair lost, STATUS 0x1F | next line pair sent with a frame start, 0x10 |
+| a line cut short on one link | next line pair lost, 0x1F | next line pair sent, 0x10 |
+| a line lost or misnumbered on one link | 0x07 or 0x0F, no LINE_ERROR | 0x10 |
+| LINK_EN or a reset's release between skewed links | 0x08 | 0x10 |
+
+In each case one link's buffer filled behind a read pointer that waited on
+a line that could no longer be matched. The fix
+([doc/plan.rst](doc/plan.rst), Deskew) ends a line pair as a short line when
+one buffer is full while another link has written no word at the raster's
+address, and drops a link's oldest line-start entry when the buffer fills
+from it while no pair is read. Both set LINE_ERROR and no OVERFLOW. A skew
+beyond 160 words and a stream stopped by THRESHOLD 0 or 1 still set
+OVERFLOW.
+
+- **Sources**: the fix is a patch (`eco/deskew_fix/rtl.patch`), applied
+  after the status fix's patches to a copy of rtl/ in `build/src/`, and
+  after the revision's clock gates in `build/lp/src/`. Its bench cases
+  (`eco/deskew_fix/tb.patch`) sit in the `resets` and `line_errors` runs;
+  each fails on release 1.3's RTL and passes with the fix. - **Layouts**:
+  all three configurations are synthesized and laid out anew by the same
+  scripts, with their trunk and spare lists regenerated. The 1.0625 GHz
+  block takes release 1.3's die (`FLOORPLAN_DIE`) and holds its ingress
+  FIFOs to the west band, as the floorplan plans and the grade does: left to
+  the placer they moved into the reassembly channels, and core_clk read 45.6
+  ps of skew at SS against 41.4 ps with the band (run r50). The grade and
+  the revision keep their settings. `eco/deskew_fix/main.sha256`,
+  `fast.sha256` and `lp.sha256` hold the final DEF hashes, which `make
+  grade-final-check` compares. - **Drop-in**: the frozen checks hold the
+  block's ports, pins, pin order and outline to release 1.1's, and the
+  grade's and the revision's to the block's; `grade-abstract-check` finds
+  the grade's and the revision's LEF and pin files equal to the block's. -
+  **Status fix**: release 1.3's metal-only change on release 1.2's layout
+  leaves the build and CI, because the block is laid out anew with both
+  fixes. Its edits, patches and configuration stay in `eco/status_fix/` and
+  `signoff/frl_bridge_status_fix.toml`, and run at commit ebc814c. - **Shift
+  clock window**: the check now fails below 48 ps at FF or SS, the figure
+  that the integration notes promise the chip, and fails on
+  `tests/cases/shift_window_below_floor`. The grade's first layout with the
+  fix read 45 ps at FF, so the grade's layout constraints
+  (`constraints/fast/layout.sdc`) now give every scan input that window as
+  hold in the flow, as the revision's do.
+
+| Figure (r51, previous release in brackets) | 1.0625 GHz block (r30) | 1.33 GHz grade (r36) | Revision (r47) |
+|---|---|---|---|
+| setup at SS | +191.3 ps (+167.1) | +75.3 ps (+75.5) | +178.6 ps (+212.0) |
+| hold at FF | +7.1 ps (+7.2) | +6.8 ps (+6.1) | +4.3 ps (+5.8) |
+| hold buffers | 5.35% (4.32%) | 5.01% (4.99%) | 4.08% (4.78%) |
+| core_clk skew and insertion at SS | 41.4 and 288.0 ps (42.6 and 288.2) | 47.7 and 292.7 ps (42.5 and 290.3) | 52.9 and 306.1 ps (44.4 and 299.1) |
+| power at the workload (estimate) | 49.48 mW (49.59) | 56.62 mW (56.81) | 29.03 mW (28.98) |
+| static drop, VDD and VSS (estimate) | 1.69% and 1.64% (1.74% and 1.49%) | 1.63% and 1.39% (1.66% and 1.62%) | 1.39% and 1.36% (1.25% and 1.28%) |
+| placed cells | 44,376 (43,126) | 43,271 (43,093) | 43,726 (44,168) |
+| shift clock window at FF | 51 ps (52) | 54 ps (48) | 63 ps (77) |
+
+Open in release 1.5.1, each inside the specification's limits:
+
+- The revision's core_clk tree, derived anew from the new placement, reads
+  52.9 ps of skew and 306.1 ps of insertion at SS, against release 1.5's
+  44.4 and 299.1 ps and release 1.2's aim of 42.6 and 288.2 ps, and u_rb2's
+  clock now leads its input registers by 0.1 ps at SS. The tree was not
+  closed again
+  ([runs/r50-deskew-fix-layouts.rst](runs/r50-deskew-fix-layouts.rst)). The
+  grade's reads 47.7 and 292.7 ps against its release's 42.5 and 290.3 ps. -
+  Hold buffers take 5.35% of the block's cell area against release 1.3's
+  4.32%, and 5.01% of the grade's. In the block the reassembly macros lead
+  their input registers by 7.5 to 9.7 ps at FF against 11 to 16 ps, so the
+  macro inputs take 3.23% (r50). - The bench cases' weaknesses listed in
+  [runs/r49-deskew-fix-cases.rst](runs/r49-deskew-fix-cases.rst): in the
+  lost-line and enable cases only STATUS tells release 1.3 from the fix, and
+  the reset case does not count the groups that the cut line pair keeps. -
+  The procedure for changing LINE_WORDS (`doc/interface.rst`, Changing
+  LINE_WORDS) clears LINK_EN for about 15 ring_clk cycles, one fewer than
+  the 16 that Registers asks for to restart the stream. The bench's check of
+  the procedure passes; the procedure is not changed in this release.
 
 ## Changes in release 1.5
 
@@ -103,7 +197,8 @@ reset open every gate.
   against 1.74% and 1.49%), and the Liberty, netlist, SPEF, SDC, GDS and
   spare list, named `frl_bridge_lp*` around the same cell frl_bridge.
 - **Released layout**: `grades/lp/final.sha256` holds the revision's final
-  DEF hash, and `make GRADE=lp grade-final-check` rebuilds and compares it.
+  DEF hash at release 1.5, which `make GRADE=lp grade-final-check` at that
+  commit rebuilds and compares.
 
 | Power at the workload (sign-off, TT, estimate) | Revision (r47) | Prediction (r38) | Release 1.3 (r38) |
 |---|---|---|---|
@@ -189,8 +284,8 @@ of `grades/fast/grade.mk` (`make GRADE=fast`, in `build/fast/`):
   buffering of synthesis and repair, since it keeps more margin than the
   rest of core_clk (`make GRADE=fast reset-fanout`, r35).
 - **Released layout**: `grades/fast/final.sha256` holds the grade's final
-  DEF hash, and `make GRADE=fast grade-final-check` rebuilds and compares
-  it, so that a later fix starts from the released grade.
+  DEF hash at release 1.4, which `make GRADE=fast grade-final-check` at that
+  commit rebuilds and compares.
 
 ## Changes in release 1.3
 
@@ -266,119 +361,103 @@ core_clk to 79.1 ps of skew and FF hold to +2.9 ps
 
 ## Targets and results
 
-Release 1.3's figures come from its release run r30 (commit 031b670), and
-release 1.2's layout gives the same ones but where the fix changes them
-(function, metal-only rows). The 1.33 GHz grade's come from its sign-off
-run r36 and the revision's from its sign-off run r47 (commit ebc814c's
-layout), with the own checks of those runs, unless the row names another
-run. Release run r48 rebuilt all four layouts byte for byte and repeated
-every figure.
+Each configuration's figures come from its sign-off run of r51 on the
+layout that release 1.5.1 rebuilds, with the own checks of those runs,
+unless the row names another run.
 
-| Target | Limit | Release 1.3, r30 | 1.33 GHz grade, r36 | Revision, r47 | Source |
+| Target | Limit | 1.0625 GHz block, r51 | 1.33 GHz grade, r51 | Revision, r51 | Source |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +167.1 ps (core_clk at 941 ps) | +75.5 ps (core_clk at 750 ps) | +212.0 ps (core_clk at 941 ps) | sign-off slack |
-| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.2 ps (FF, func), +8.1 ps (FF, shift) | +6.1 ps (FF, func), +6.1 ps (FF, shift) | +5.8 ps (FF, func and shift) | sign-off slack |
-| Hold buffers | under 8% of cell area | 4.32% (3,554 buffers, 298.2 um2) | 4.99% (4,089 buffers, 346.2 um2) | 4.78% (3,821 buffers, 333.2 um2) | `make hold-share` |
-| Skew per domain | within 80 ps | 42.6 ps (core_clk, SS) | 42.5 ps (core_clk, SS) | 44.4 ps (core_clk, SS) | `make clock-tree` |
-| Insertion delay | under 350 ps | 288.2 ps (core_clk, SS) | 290.3 ps (core_clk, SS) | 299.1 ps (core_clk, SS) | `make clock-tree` |
-| SLVT share | at most 32% of instances | 0.27% | 0.52% | 0.20% | `make slvt-share` |
-| Starting utilization | 52% | 51.95%, 52.24% with the spares | 51.99%, 52.29% with the spares | 51.99%, 52.29% with the spares | `make check-floorplan` |
+| Setup, SS 0.63 V 100 C, both modes | slack >= 0 | +191.3 ps (core_clk at 941 ps) | +75.3 ps (core_clk at 750 ps) | +178.6 ps (core_clk at 941 ps) | sign-off slack |
+| Hold, SS, TT and FF, both modes | slack >= 0, 8 ps uncertainty | +7.1 ps (FF, func and shift) | +6.8 ps (FF, func and shift) | +4.3 ps (FF, func), +8.5 ps (FF, shift) | sign-off slack |
+| Hold buffers | under 8% of cell area | 5.35% (4,422 buffers, 372.4 um2) | 5.01% (4,196 buffers, 348.1 um2) | 4.08% (3,227 buffers, 283.0 um2) | `make hold-share` |
+| Skew per domain | within 80 ps | 41.4 ps (core_clk, SS) | 47.7 ps (core_clk, SS) | 52.9 ps (core_clk, SS) | `make clock-tree` |
+| Insertion delay | under 350 ps | 288.0 ps (core_clk, SS) | 292.7 ps (core_clk, SS) | 306.1 ps (core_clk, SS) | `make clock-tree` |
+| SLVT share | at most 32% of instances | 0.45% | 0.29% | 0.35% | `make slvt-share` |
+| Starting utilization | 52% | 51.97%, 52.26% with the spares | 52.00%, 52.29% with the spares | 52.00%, 52.30% with the spares | `make check-floorplan` |
 | Outline | 2:1, long axis west to east | 246.24 x 123.12 um die | the same die | the same die | `make check-floorplan`, sign-off goals, frozen |
-| Pin orders | written, placed exactly | 576 pins at their positions in `pins/`, LEF and pin files equal to release 1.2's | the same pins, LEF and pin files equal to release 1.3's | the same pins, LEF (pins in another order) and pin files equal to release 1.3's | `make check-floorplan`, `status-fix-abstract-check`, `grade-abstract-check` |
-| Static IR drop | 2% per rail, 3 mW per macro | 1.74% VDD, 1.49% VSS (estimate) | 1.66% VDD, 1.62% VSS (estimate) | 1.25% VDD, 1.28% VSS (estimate) | sign-off ir |
+| Pin orders | written, placed exactly | 576 pins at their positions in `pins/`, frozen to release 1.1's | the same pins, LEF and pin files equal to the block's | the same pins, LEF and pin files equal to the block's | `make check-floorplan`, sign-off frozen, `grade-abstract-check` |
+| Static IR drop | 2% per rail, 3 mW per macro | 1.69% VDD, 1.64% VSS (estimate) | 1.63% VDD, 1.39% VSS (estimate) | 1.39% VDD, 1.36% VSS (estimate) | sign-off ir |
 | Read to lane FIFO write | at most 10 core cycles | 9 (8.47 ns), RTL and routed netlist | 9 (6.75 ns), RTL and routed netlist | 9 (8.47 ns), RTL and routed netlist | `make latency latency-routed` |
 | SDI-to-FRL delay over five lines | within +-4 frl_clk cycles | spread 0.83 cycles, RTL and routed netlist | spread 0.78 cycles, RTL and routed netlist | spread 0.83 cycles, RTL and routed netlist | same |
 | Raster rate | at least 2,376 Mpixel/s | 2,385.2 Mpixel/s | 2,385.2 Mpixel/s | 2,385.2 Mpixel/s | bench workload |
-| Signal routing | M1 to M7 | M2 to M7, the fix's nets on M2 and M3, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | sign-off routing |
+| Signal routing | M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | sign-off routing |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | 99.7% and 99.1%; 26 of 30 and 19 of 20 | 99.7% and 99.1%; 27 of 30 and 19 of 20, one of each proved equivalent | sign-off coverage, mutants |
-| Function | as intended | release 1.2 with only the 541 registers of the two fixed cones changed | release 1.3's RTL, proved equal to the netlist | release 1.3's RTL with clock gates, proved equal to the netlist; gate proofs | sign-off frozen, equiv, `make lp-gate-proof` |
-| Metal-only fix | no cell added, removed, moved or resized | 0, 0, 0, 0; 7 nets rerouted of 7 unrouted; V3 to M9 unchanged | - | - | sign-off frozen, goals |
-| Spare cells | at their places, tied, unloaded but those used | 897 cells in 39 groups, 3 used (g22) | 897 cells in 39 groups of its own, none used | 897 cells in 39 groups of its own, none used | `make check-spares` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.1%; 26 of 30 and 18 of 20 | 99.7% and 99.1%; 26 of 30 and 18 of 20 | 99.7% and 99.1%; 27 of 30 and 18 of 20 (r50's bench), one of each proved equivalent | sign-off coverage, mutants |
+| Function | as intended | release 1.3's RTL with the deskew fix, proved equal to the netlist | the same RTL, proved equal to the netlist | the same RTL with clock gates, proved equal to the netlist; gate proofs | sign-off equiv, `make lp-gate-proof` |
+| Spare cells | at their places, tied, unloaded | 897 cells in 39 groups, none used | 897 cells in 39 groups of its own, none used | 897 cells in 39 groups of its own, none used | `make check-spares` |
 | No unknown control output after reset | none | none, RTL and routed netlist | none, RTL and routed netlist | none, RTL and routed netlist | `make xcheck xcheck-routed` |
-| Scan shift | every chain | 16 chains of 642 to 646 flops | 16 chains of 642 to 646 flops | 16 chains of 642 to 646 flops | `make scan-shift` |
-| Shift clock window | 48 ps or more for the grades (integration notes) | 52 ps (flow's parasitics) | 48 ps (flow's parasitics) | 77 ps (flow's parasitics) | `make shift-clock-window` |
-| Hand-off views | read alone, as sign-off times them | within 6.0 ps setup, 0.9 ps hold | within 4.1 ps setup, 1.0 ps hold | within 14.8 ps setup, 0.9 ps hold | `make handoff-check` |
-| Placed cells | about 50,000 planned; 43,000 after correction | 43,126 plus six macros | 43,093 plus six macros | 44,168 plus six macros | sign-off placement |
-| Power at the workload | (for the drop); revision at most 38.0 mW, clock 3.42 mW | 49.6 mW (estimate) | 56.8 mW (estimate) | 28.98 mW, clock 2.02 mW (estimate) | sign-off power, goals |
+| Scan shift | every chain | 16 chains of 642 to 646 flops | 16 chains of 641 to 646 flops | 16 chains of 642 to 646 flops | `make scan-shift` |
+| Shift clock window | 48 ps or more for every layout (integration notes) | 51 ps at FF, 115 at SS (flow's parasitics) | 54 ps at FF, 121 at SS | 63 ps at FF, 144 at SS | `make shift-clock-window` |
+| Hand-off views | read alone, as sign-off times them | within 6.1 ps setup, 0.2 ps hold | within 6.0 ps setup, 0.3 ps hold | within 6.4 ps setup, 1.1 ps hold | `make handoff-check` |
+| Placed cells | about 50,000 planned; 43,000 after correction | 44,376 plus six macros | 43,271 plus six macros | 43,726 plus six macros | sign-off placement |
+| Power at the workload | (for the drop); revision at most 38.0 mW, clock 3.42 mW | 49.48 mW (estimate) | 56.62 mW (estimate) | 29.03 mW, clock 2.07 mW (estimate) | sign-off power, goals |
 
 The requirements planned about 50,000 placed instances. At four pixels a
-cycle, the only value that the quad mapping takes, synthesis gives 36,309
-cells (35,540 for the grade), and [doc/plan.rst](doc/plan.rst) (Size)
+cycle, the only value that the quad mapping takes, synthesis gives 36,641
+cells (35,532 for the grade), and [doc/plan.rst](doc/plan.rst) (Size)
 corrects the planned size to about 43,000 placed instances from the count
 by unit. No logic is added to reach the earlier figure.
 
 ### Clock trees
 
-Skew and insertion in func mode from `make clock-tree` on the final layout
-with the flow's parasitics, each domain's registers and macro clock pins
-counted; release 1.1's figures, measured the same way on its rebuilt
-layout, in brackets. The fix of release 1.3 moves no clock wire, and its
-trees give the same figures at every corner (`make status-fix-checks`
-compares them with release 1.2's). Its new wires cross a ring_clk leaf, which
-moves that tree's earliest arrival at TT by 0.007 ps
-([runs/r28-status-fix-route.rst](runs/r28-status-fix-route.rst)).
+Skew and insertion in func mode from `make clock-tree` on each final layout
+of r51 with the flow's parasitics, each domain's registers and macro clock
+pins counted, in ps. The figures of the configuration's previous release
+are in brackets: release 1.3 for the block (its run r30, release 1.2's
+layout), release 1.4 for the grade (r36) and release 1.5 for the revision
+(r47).
+
+The 1.0625 GHz block:
 
 | Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
 |---|---|---|---|---|---|---|
-| core_clk | 42.6 (79.1) | 29.7 (58.3) | 24.9 (46.5) | 288.2 (330.0) | 207.6 (233.9) | 165.1 (181.1) |
-| sdi_clk | 8.2 (15.1) | 7.0 (8.2) | 10.8 (11.0) | 195.7 (205.9) | 139.7 (143.8) | 111.9 (113.4) |
-| frl_clk | 1.8 (5.2) | 1.9 (2.7) | 2.1 (2.2) | 161.2 (172.0) | 113.8 (119.2) | 88.2 (90.7) |
-| ring_clk | 3.0 (3.1) | 3.2 (3.2) | 3.3 (3.4) | 170.3 (190.8) | 122.1 (134.6) | 95.7 (103.4) |
+| core_clk | 41.4 (42.6) | 27.5 (29.7) | 24.3 (24.9) | 288.0 (288.2) | 207.9 (207.6) | 165.8 (165.1) |
+| sdi_clk | 7.3 (8.2) | 6.0 (7.0) | 6.6 (10.8) | 180.3 (195.7) | 127.7 (139.7) | 99.4 (111.9) |
+| frl_clk | 3.5 (1.8) | 4.2 (1.9) | 6.0 (2.1) | 173.9 (161.2) | 125.7 (113.8) | 99.7 (88.2) |
+| ring_clk | 3.3 (3.0) | 2.7 (3.2) | 2.9 (3.3) | 169.1 (170.3) | 120.9 (122.1) | 94.5 (95.7) |
 
-The sdi_clk, frl_clk and ring_clk figures come after the leaf balance
-([runs/r24-leaf-balance.rst](runs/r24-leaf-balance.rst)). Their smallest
-margins under release 1.1 are at frl_clk FF (2.15 ps against 2.2) and
-ring_clk TT (3.16 ps against 3.2), so a change to the routed layout can
-move them above 1.1's; the balance stages then run again on the new layout.
-
-The macros' clocks arrive ahead of the registers that drive their inputs by
-14.2 to 26.0 ps at SS and 11.2 to 15.6 ps at FF (u_rb0 18.2 and 13.4,
-u_rb1 18.2 and 15.6, u_rb2 14.2 and 11.3, u_rb3 17.3 and 13.8, u_stage0
-26.0 and 14.4, u_stage1 18.7 and 11.2 ps), measured by
-`scripts/clock_levels.tcl` on the final layout. Clock power at the workload
-is 3.87 mW against 3.11 mW in release 1.1 (sign-off power, typical corner);
-total power is 49.6 mW against 48.9 mW (estimate, typical-only macro views).
-
-The 1.33 GHz grade's trees, measured the same way on its final layout
-(run r36), with release 1.3's figures in brackets:
+The 1.33 GHz grade:
 
 | Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
 |---|---|---|---|---|---|---|
-| core_clk | 42.5 (42.6) | 34.9 (29.7) | 30.3 (24.9) | 290.3 (288.2) | 213.2 (207.6) | 170.3 (165.1) |
-| sdi_clk | 10.4 (8.2) | 7.2 (7.0) | 7.0 (10.8) | 169.3 (195.7) | 120.5 (139.7) | 94.6 (111.9) |
-| frl_clk | 5.3 (1.8) | 4.4 (1.9) | 4.5 (2.1) | 174.2 (161.2) | 123.3 (113.8) | 95.8 (88.2) |
-| ring_clk | 3.4 (3.0) | 3.9 (3.2) | 4.5 (3.3) | 162.7 (170.3) | 116.9 (122.1) | 92.0 (95.7) |
+| core_clk | 47.7 (42.5) | 35.9 (34.9) | 31.1 (30.3) | 292.7 (290.3) | 213.3 (213.2) | 170.8 (170.3) |
+| sdi_clk | 12.1 (10.4) | 7.8 (7.2) | 7.0 (7.0) | 177.9 (169.3) | 127.0 (120.5) | 101.0 (94.6) |
+| frl_clk | 2.8 (5.3) | 2.6 (4.4) | 2.5 (4.5) | 159.5 (174.2) | 112.1 (123.3) | 86.4 (95.8) |
+| ring_clk | 3.5 (3.4) | 2.8 (3.9) | 3.7 (4.5) | 179.9 (162.7) | 129.3 (116.9) | 101.9 (92.0) |
 
-The revision's trees, measured the same way on its final layout (run r47),
-with release 1.3's figures in brackets:
+The revision:
 
 | Clock | Skew SS | Skew TT | Skew FF | Insertion SS | Insertion TT | Insertion FF |
 |---|---|---|---|---|---|---|
-| core_clk | 44.4 (42.6) | 37.2 (29.7) | 35.6 (24.9) | 299.1 (288.2) | 220.0 (207.6) | 176.2 (165.1) |
-| sdi_clk | 10.0 (8.2) | 6.3 (7.0) | 7.1 (10.8) | 202.6 (195.7) | 145.7 (139.7) | 116.5 (111.9) |
-| frl_clk | 3.9 (1.8) | 2.1 (1.9) | 2.8 (2.1) | 144.0 (161.2) | 101.0 (113.8) | 78.4 (88.2) |
-| ring_clk | 3.2 (3.0) | 2.5 (3.2) | 3.1 (3.3) | 159.8 (170.3) | 114.4 (122.1) | 90.0 (95.7) |
+| core_clk | 52.9 (44.4) | 49.1 (37.2) | 47.8 (35.6) | 306.1 (299.1) | 228.1 (220.0) | 185.2 (176.2) |
+| sdi_clk | 14.8 (10.0) | 8.3 (6.3) | 12.2 (7.1) | 216.4 (202.6) | 156.4 (145.7) | 128.8 (116.5) |
+| frl_clk | 3.1 (3.9) | 2.9 (2.1) | 3.7 (2.8) | 135.7 (144.0) | 94.4 (101.0) | 72.0 (78.4) |
+| ring_clk | 3.7 (3.2) | 3.0 (2.5) | 3.0 (3.1) | 167.4 (159.8) | 120.0 (114.4) | 94.4 (90.0) |
 
-Its macro leads are in [Changes in release 1.5](#changes-in-release-15).
+The block's core_clk meets release 1.2's aim of 42.6 and 288.2 ps at SS. Its
+macros lead their input registers by 9.8 to 19.9 ps at SS and 7.5 to 14.7 ps
+at FF (`make macro-lead`), against 14.2 to 26.0 and 11.2 to 15.6 ps in
+release 1.3, and the macro inputs take 3.23 points of its 5.35% of hold
+buffers (r50). The
+grade's core_clk misses its release's 42.5 and 290.3 ps by 5.2 and 2.4 ps,
+and the revision's misses release 1.5's 44.4 and 299.1 ps by 8.5 and 7.0 ps,
+with the latest registers behind deskew link 3's capture gate. The
+revision's macros lead their input registers by 37.2, 22.4, 0.1 and 35.4 ps
+at SS (u_rb0, u_rb1, u_rb2, u_rb3) and by 26.0 and 29.1 ps (u_stage0,
+u_stage1), and by 24.6, 12.8, 3.5, 24.8, 13.3 and 20.7 ps at FF (`make
+GRADE=lp macro-lead`).
 
-The grade's core_clk skew at SS meets release 1.2's 42.6 ps, its aim, and
-its insertion misses release 1.2's 288.2 ps by 2.1 ps. Its clock power is
-4.89 mW at the workload, 26% over release 1.2's 3.87 mW for a clock 25%
-faster.
-
-The project's own aims for release 1.2: core_clk skew at most 60 ps at
-SS, TT and FF and insertion at most 300 ps at SS, hold at FF at least +5 ps
-in both modes, hold buffers at most 4.7%, setup at least +150 ps and the
-shift clock window at least 29 ps are met. Clock power at most 10% over
-release 1.1's is missed: it is 24% over, because the ten taps' leaf trees
-take 183 buffers where release 1.1's one tree took 114, and the trunk adds
-0.53 mW ([runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst); the
-best of the designs tried, 3.86 mW).
+Clock power at the workload is 3.79 mW in the block, 4.70 mW in the
+grade and 2.07 mW in the revision (sign-off power, typical corner).
 
 ## Closed and open
 
-Closed in release 1.5: the power-recovery revision, with both power goals
+Closed in release 1.5.1: the deskew defect in all three configurations,
+with its bench cases, the layouts laid out anew with regenerated lists, the
+block's ingress FIFOs in the west band, and the shift clock window check's
+48 ps floor with the grade's window restored
+([Changes in release 1.5.1](#changes-in-release-151)). Closed in release
+1.5: the power-recovery revision, with both power goals
 met, and its closure ([Changes in release 1.5](#changes-in-release-15)).
 Closed in release 1.4: the 1.33 GHz grade, with the bench at 750 ps, its
 floorplan in release 1.3's die, its grid, its placement with the ingress
@@ -408,13 +487,11 @@ lane FIFO empty in the runs tried (2 to 10 did), so the text says that 2 to
 between the two byte writes is confirmed by a run outside the bench only,
 because whether a line pair is released in between depends on timing.
 
-Open in the revision: core_clk insertion and skew above release 1.2's aim,
-four macro leads outside release 1.2's range and hold buffers above release
-1.2's share, each within the specification's limits
-([Changes in release 1.5](#changes-in-release-15)).
+Open in release 1.5.1, each within the specification's limits, are the
+items listed in [Changes in release 1.5.1](#changes-in-release-151).
 
-Missed in release 1.2 and still open in releases 1.3 to 1.5, listed with
-the cause in [runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
+Missed in release 1.2 and still open, listed with the cause in
+[runs/r19-core-clk-trunk.rst](runs/r19-core-clk-trunk.rst):
 
 - Clock power is 24% over release 1.1's, against the aim of 10%. The
   grade's is 26% over release 1.2's for a clock 25% faster.
@@ -428,20 +505,21 @@ block cannot settle them alone:
 - The sink must accept line pairs as quads in column order. The fixed
   1,024-pixel buffers cannot hold a line while the line before it is sent.
 - The chip's test patterns must pulse one clock port per capture cycle, and
-  shift must hold the four clock ports within 52 ps of each other, 48 ps
-  for the 1.33 GHz grade and 77 ps for the revision, so 48 ps serves all
-  three. Sign-off does not time capture.
-- The chip's own IR drop adds to the block's 1.74% (1.66% in the grade,
-  1.28% in the revision at the workload, 1.87% with every gate open
+  shift must hold the four clock ports within 48 ps of each other, which
+  serves all three layouts. Sign-off does not time capture.
+- The chip's own IR drop adds to the block's 1.69% (1.63% in the grade,
+  1.39% in the revision at the workload, 1.75% with every gate open
   by the flow's estimate).
 - The grade is signed off at 750 ps alone; the chip's PLL must keep its
   jitter within the 22.5 ps of setup uncertainty.
 
-The mutants that survive the bench are the same five in release 1.3 and the
-grade (3, 9, 15, 24 and 107), and in the revision those of release 1.3's
-RTL (3, 9, 24 and 109, which is 107) with mutants 16 and 92 of its gates,
-which the command proved equivalent; each is analysed in
-[doc/design_review.rst](doc/design_review.rst) (Mutant survivors).
+The mutants that survive the bench on the RTL with the deskew fix are 3,
+9, 15 and 24 over all modules and 105 and 109 in control logic in the
+block and the grade, and 3, 9, 24 and 107 (105's twin) in the revision,
+whose gates' mutants 16 and 92 the command proved equivalent; each is
+analysed in [doc/design_review.rst](doc/design_review.rst) (Mutant
+survivors). Mutant 108 (110 in the revision) survived r50's bench and is
+caught by a case added for it.
 
 ## Building
 
@@ -454,38 +532,34 @@ layout, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in four chains side by side (`CI_THREADS` each): bench, coverage, mutants (of release 1.2's sources, of the fix's patched ones, of those at the 1.33 GHz grade's clock and of the revision's), the revision's gate proofs, synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check and early sign-off, for release 1.2, the grade and the revision |
+| `make ci` | the test command, in four chains side by side (`CI_THREADS` each): bench, coverage, mutants (of the 1.0625 GHz block's patched sources, of the same at the 1.33 GHz grade's clock and of the revision's), the revision's gate proofs, synthesis, equivalence of the synthesized and the placed netlist, placement with the floorplan and pin check and early sign-off, for the block, the grade and the revision |
 | `make bench` | every testbench run, with its time |
+| `make sources` | the patched copies of rtl/ and tb/ in `build/src/` (the status fix's and the deskew fix's patches), which every other target makes where stale |
 | `make synth`, `make place`, `make gds` | the flow up to that stage, the ECO stage included; each stage reruns only when its inputs change |
 | `make synth-units` | the cell count by unit |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, constraints per mode and pin orders in `build/handoff/` |
-| `make signoff` | everything from the sources to GDS, the fix, the 1.33 GHz grade and the revision included, the hand-off views, the sign-off command on release 1.2's layout, on the fix, on the grade and on the revision, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`; `FAST_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` for the grade's and the revision's runs) |
+| `make signoff` | everything from the sources to GDS, the 1.33 GHz grade and the revision included, the hand-off views, release 1.1's final DEF for the frozen check, the sign-off command on the block, on the grade and on the revision, each followed by the project's own checks (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`; `FAST_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` for the grade's and the revision's runs) |
 | `make GRADE=fast TARGET` | any synthesis, layout or check target above for the 1.33 GHz grade, in `build/fast/` with the settings of `grades/fast/grade.mk` |
 | `make fast`, `make fast-signoff` | the grade's layout and hand-off views; with its sign-off run and own checks |
 | `make GRADE=fast path-groups` | the worst path of each planned path group at SS (`PATH_GROUPS_DEF` and `CHECK_SPEF` for a routed layout) |
-| `make GRADE=fast grade-abstract-check` | the grade's LEF and pin files against release 1.3's |
-| `make GRADE=fast grade-final-check` | rebuild the grade's final DEF where stale and check it against `grades/fast/final.sha256` |
+| `make GRADE=fast grade-abstract-check` | the grade's LEF and pin files against the block's |
+| `make grade-final-check` | rebuild the final DEF where stale and check it against `eco/deskew_fix/main.sha256` (`fast.sha256` and `lp.sha256` with `GRADE=fast` and `GRADE=lp`) |
 | `make GRADE=fast reset-fanout` | the core reset fan-out: its bound at SS, setup and hold through its tree beside every other core_clk path, its leaf spread and depth ([runs/r35-fast-reset-fanout.rst](runs/r35-fast-reset-fanout.rst)) |
 | `make GRADE=fast route-estimate` | a plain global route of a stage (`ROUTE_ESTIMATE_DB`), to compare placements; `INGRESS_BAND=1` with its own `LAYOUT_DIR` places a trial as in [runs/r34-fast-ingress-band.rst](runs/r34-fast-ingress-band.rst) |
 | `make GRADE=lp TARGET`, `make lp`, `make lp-signoff` | the same for the power-recovery revision, in `build/lp/` with the settings of `grades/lp/grade.mk` |
 | `make lp-gate-proof`, `make lp-gate-proof-negative` | the revision's clock gate proofs, and the tasks that drop one enabled cycle and must fail |
-| `make workload-counts` | each macro's enabled cycles and each candidate bank's loading cycles at the sign-off workload (release 1.3's RTL, or the revision's with `GRADE=lp`) |
+| `make workload-counts` | each macro's enabled cycles and each candidate bank's loading cycles at the sign-off workload (the block's RTL, or the revision's with `GRADE=lp`) |
 | `make GRADE=lp gate-count`, `gate-count-routed`, `gate-count-held-open` | each clock gate's edges at the workload against the cycles its registers need, on RTL and the routed netlist, and the run with a gate held open that must fail |
 | `make GRADE=lp gating-checks`, `make GRADE=lp macro-lead` | setup and hold at every clock gate's enable, and each macro's clock lead |
-| `make GRADE=lp grade-final-check` | rebuild the revision's final DEF where stale and check it against `grades/lp/final.sha256` |
 | `make lp-estimates` | after `make lp-signoff`: the revision's power at the workload, with every clock gate open and in shift, and the static drop at each, by the flow (estimates) |
 | `make hold-classes` | the hold buffers of a layout by the class of their worst path at FF (`CHECK_DEF`, `CHECK_SPEF`; `GRADE=lp` for the revision) |
-| `make status-fix-final-check` | rebuild the fix's final DEF where stale and check it against `eco/status_fix/final.sha256` |
 | `make latency`, `make xcheck`, `make scan-shift` | the project's own simulations |
-| `make shift-clock-window`, `make handoff-check` | the shift clock balance and the hand-off views, timed as a chip would |
+| `make shift-clock-window`, `make handoff-check` | the shift clock balance, which fails below 48 ps at FF or SS, and the hand-off views, timed as a chip would |
 | `make pins`, `make pins-check` | write or check the pin lists |
 | `make spares`, `make spares-check`, `make check-spares` | write or check the spare list, and check the spares in the final layout |
 | `make release-base`, `make release-1.0` | rebuild release 1.1's or release 1.0's final DEF and check its hash |
 | `make trunk`, `make trunk-check` | write or check the core_clk trunk list |
 | `make clock-swing` | run the clock stage on release 1.0's and this layout's placements and compare the trees |
-| `make status-fix` | release 1.3's fix: the patched sources, their synthesis, the metal-only fix on release 1.2's database and its hand-off views in `build/eco/status_fix/` |
-| `make status-fix-signoff` | the fix's sign-off configuration and its own checks (`make status-fix-checks`, `status-fix-abstract-check`, `status-fix-handoff-check`) |
-| `make status-fix-picture` | draw the fix's changed nets and spares in `doc/eco_status_fix.png` |
 | `make release-1.2` | rebuild release 1.2's final DEF and check its hash |
 | `make spare-trial` | the trial metal-only fix of r13 on a scratch copy, with its sign-off |
 | `make unit-spread` | where each link's ingress registers lie, its sdi_clk tree and its wire |
@@ -498,10 +572,9 @@ measure: the two latency figures on RTL and the routed netlist, a
 four-state simulation after reset, the scan shift through all 16 chains,
 skew and insertion per domain, the SLVT and hold-buffer shares, the
 floorplan, pin and scan targets, the spare cells, the core_clk trunk list,
-the bump feed points, the shift clock window, the hand-off views and the
-staging clock gate proof, for the fix its clock trees against release
-1.2's and its LEF and pin files against release 1.2's, and for the grade
-its LEF and pin files against release 1.3's, its final DEF hash and the
-core reset fan-out, and for the revision its clock gate proofs, its gated
-edge count, its clock gating checks, macro leads, LEF and pin files against
-release 1.3's and its final DEF hash.
+the bump feed points, the shift clock window against its 48 ps floor, the
+hand-off views, the staging clock gate proof and each final DEF's hash, for
+the grade its LEF and pin files against the block's and the core reset
+fan-out, and for the revision its clock gate proofs, its gated edge count,
+its clock gating checks, macro leads and its LEF and pin files against the
+block's.
