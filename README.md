@@ -106,25 +106,26 @@ OVERFLOW.
   after the status fix's patches to a copy of rtl/ in `build/src/`, and
   after the revision's clock gates in `build/lp/src/`. Its bench cases
   (`eco/deskew_fix/tb.patch`) sit in the `resets` and `line_errors` runs;
-  each fails on release 1.3's RTL and passes with the fix. - **Layouts**:
-  all three configurations are synthesized and laid out anew by the same
-  scripts, with their trunk and spare lists regenerated. The 1.0625 GHz
-  block takes release 1.3's die (`FLOORPLAN_DIE`) and holds its ingress
+  each fails on release 1.3's RTL and passes with the fix.
+- **Layouts**: all three configurations are synthesized and laid out anew by
+  the same scripts, with their trunk and spare lists regenerated. The 1.0625
+  GHz block takes release 1.3's die (`FLOORPLAN_DIE`) and holds its ingress
   FIFOs to the west band, as the floorplan plans and the grade does: left to
   the placer they moved into the reassembly channels, and core_clk read 45.6
   ps of skew at SS against 41.4 ps with the band (run r50). The grade and
   the revision keep their settings. `eco/deskew_fix/main.sha256`,
   `fast.sha256` and `lp.sha256` hold the final DEF hashes, which `make
-  grade-final-check` compares. - **Drop-in**: the frozen checks hold the
-  block's ports, pins, pin order and outline to release 1.1's, and the
-  grade's and the revision's to the block's; `grade-abstract-check` finds
-  the grade's and the revision's LEF and pin files equal to the block's. -
-  **Status fix**: release 1.3's metal-only change on release 1.2's layout
+  grade-final-check` compares.
+- **Drop-in**: the frozen checks hold the block's ports, pins, pin order and
+  outline to release 1.1's, and the grade's and the revision's to the
+  block's; `grade-abstract-check` finds the grade's and the revision's LEF
+  and pin files equal to the block's.
+- **Status fix**: release 1.3's metal-only change on release 1.2's layout
   leaves the build and CI, because the block is laid out anew with both
   fixes. Its edits, patches and configuration stay in `eco/status_fix/` and
-  `signoff/frl_bridge_status_fix.toml`, and run at commit ebc814c. - **Shift
-  clock window**: the check now fails below 48 ps at FF or SS, the figure
-  that the integration notes promise the chip, and fails on
+  `signoff/frl_bridge_status_fix.toml`, and run at commit ebc814c.
+- **Shift clock window**: the check now fails below 48 ps at FF or SS, the
+  figure that the integration notes promise the chip, and fails on
   `tests/cases/shift_window_below_floor`. The grade's first layout with the
   fix read 45 ps at FF, so the grade's layout constraints
   (`constraints/fast/layout.sdc`) now give every scan input that window as
@@ -149,15 +150,16 @@ Open in release 1.5.1, each inside the specification's limits:
   clock now leads its input registers by 0.1 ps at SS. The tree was not
   closed again
   ([runs/r50-deskew-fix-layouts.rst](runs/r50-deskew-fix-layouts.rst)). The
-  grade's reads 47.7 and 292.7 ps against its release's 42.5 and 290.3 ps. -
-  Hold buffers take 5.35% of the block's cell area against release 1.3's
+  grade's reads 47.7 and 292.7 ps against its release's 42.5 and 290.3 ps.
+- Hold buffers take 5.35% of the block's cell area against release 1.3's
   4.32%, and 5.01% of the grade's. In the block the reassembly macros lead
   their input registers by 7.5 to 9.7 ps at FF against 11 to 16 ps, so the
-  macro inputs take 3.23% (r50). - The bench cases' weaknesses listed in
+  macro inputs take 3.23% (r50).
+- The bench cases' weaknesses listed in
   [runs/r49-deskew-fix-cases.rst](runs/r49-deskew-fix-cases.rst): in the
   lost-line and enable cases only STATUS tells release 1.3 from the fix, and
-  the reset case does not count the groups that the cut line pair keeps. -
-  The procedure for changing LINE_WORDS (`doc/interface.rst`, Changing
+  the reset case does not count the groups that the cut line pair keeps.
+- The procedure for changing LINE_WORDS (`doc/interface.rst`, Changing
   LINE_WORDS) clears LINK_EN for about 15 ring_clk cycles, one fewer than
   the 16 that Registers asks for to restart the stream. The bench's check of
   the procedure passes; the procedure is not changed in this release.
