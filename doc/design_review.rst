@@ -281,7 +281,7 @@ run r37 of release 1.4 repeated (``runs/r37-release.rst``).
        the patched DEF. The rerouted-net goal is the count that the route
        logs.
      - sign-off frozen with ``layers``, goals, ``make status-fix-checks``
-       (clock trees)
+       (clock trees, up to commit ebc814c)
      - 7 nets rerouted, of 7 logged; layers V3 to M9 unchanged; clock-tree
        figures as release 1.2's (``runs/r28-status-fix-route.rst``).
    * - 28

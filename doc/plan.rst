@@ -1158,7 +1158,8 @@ other net held, so only the M1, V1, M2, V2 and M3 masks differ from release
    region framed. Right: that region, 20 by 13 um, with the spares used in
    magenta, the cells on a changed net in blue, the seven changed nets in
    colour and every other cell in grey (spares left tied in pink). Drawn by
-   ``flow/frl_bridge/eco_picture.py`` (``make status-fix-picture``).
+   ``flow/frl_bridge/eco_picture.py`` (``make status-fix-picture`` up to
+   commit ebc814c).
 
 Speed grade at 1.33 GHz
 -----------------------
