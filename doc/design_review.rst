@@ -852,8 +852,8 @@ control logic three survived:
        sets LINE_ERROR (STATUS 0x10). A core reset cannot show it, because
        link_en is 0 when the stale word is taken.
      - ``resets``
-     - Caught (on a copy with the mutation by hand; the revision's draw
-       names it 110).
+     - Caught (r51 and r52, and on a copy with the mutation by hand; the
+       revision's draw names it 110).
    * - 109
      - ``command_sync.sv`` line 47. The core end's flush leaves out its own
        reset and comes from the synchronized ring-end reset alone, which the
@@ -868,6 +868,7 @@ control logic three survived:
      - equivalent
      - Survived.
 
-The revision's draw on its RTL with the fix (sign-off run of r50) caught 27
-of 30 and 18 of 20, the command proving 16 and 92 equivalent as before. Its
-survivors are 3, 9 and 24, 107 (105 above) and 110 (108 above).
+The revision's draw on its RTL with the fix caught 27 of 30 and 18 of 20
+before the case (its sign-off of r51), and 27 of 30 and 19 of 20 with it
+(release run r52), the command proving 16 and 92 equivalent as before. Its
+survivors are 3, 9 and 24 and 107 (105 above); 110 (108 above) is caught.

@@ -25,8 +25,10 @@ in the chip floorplan. Each is release 1.3's RTL with the deskew fix
 
 Release 1.5.1 is commit a0654ef. Each version signed off with SIGNOFF PASS
 in run r51, and every one of the project's own checks passed with no open
-item. The figures below are those of the sign-off runs of r51 on the same
-layouts, with the project's own checks of those runs.
+item. Release run r52, a ``make signoff`` with ``--release`` from a clean
+checkout, rebuilt all three layouts byte for byte and signed them off again
+with the same result. The figures below are those of the sign-off runs of
+r51, with the project's own checks of those runs.
 
 Three versions side by side
 ---------------------------

@@ -561,6 +561,17 @@ file.
      - 44,376; 43,271; 43,726
      - 6,956.1; 6,945.7; 6,928.1
      - ``r51-signoff.rst``
+   * - r52
+     - a0654ef
+     - release 1.5.1: the three layouts built side by side from a clean checkout, then ``make signoff`` with ``--release``: SIGNOFF PASS for all three, every own check passed, all final DEFs at their hashes
+     - 191.3 (block), 75.3 (grade), 178.6 (revision)
+     - 0
+     - 7.1, 6.8, 4.3
+     - 0
+     - 0 judged
+     - 44,376; 43,271; 43,726
+     - 6,956.1; 6,945.7; 6,928.1
+     - ``r52-release.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the three layouts with the deskew fix in r51, after those of the power-recovery revision in r47 (after r40's, which its closure moved), for the 1.33 GHz grade in r36 (after r33's, which the band moved), for the status fix in r29 and for release 1.2's layout in r25 (``--record``), after r21 had recorded those of release 1.2 before the leaf balance, r15 those of release 1.1 and r10 those of release 1.0. The r04 record no longer held after the pin, constraint and grid changes, which moved setup slack and wire length by more than 2%.
 

@@ -32,11 +32,18 @@ for release 1.3's place ([Changes in release
 because sdi_rst_n flushed a link or a link cut its line short, now ends as a
 line error without costing the next complete line pair, and a line that one
 link loses, misnumbers or counts alone sets LINE_ERROR instead of OVERFLOW
-on the links that delivered their words. Each of the three signed off with
-SIGNOFF PASS, and every one of the project's own checks passed on each
-([runs/r51-signoff.rst](runs/r51-signoff.rst)). The block now carries
-release 1.3's status fix in its own synthesis, so the metal-only change on
-release 1.2's layout leaves the build.
+on the links that delivered their words. `make signoff
+SIGNOFF_FLAGS=--release FAST_SIGNOFF_FLAGS=--release
+LP_SIGNOFF_FLAGS=--release` from a clean checkout of it beside the locked
+limits (run r52, 2 h 12 min, with the three layouts built side by side
+first) gave SIGNOFF PASS for the 1.0625 GHz block, the 1.33 GHz grade and
+the revision, with nothing open; every one of the project's own checks
+passed on all three, and each final DEF matched its hash
+([runs/r52-release.rst](runs/r52-release.rst)). CI took 13 min 54 s on a
+clean clone of commit 3c83ae5 with the release run beside it. The block now
+carries release 1.3's status fix in its own synthesis, so the metal-only
+change on release 1.2's layout leaves the build. The commits after a0654ef
+change no part of any layout.
 
 **Release 1.5** is commit ebc814c. It adds the power-recovery revision of
 the 1.0625 GHz block (`frl_bridge_lp`, `make GRADE=lp`): release 1.3's
@@ -365,7 +372,8 @@ core_clk to 79.1 ps of skew and FF hold to +2.9 ps
 
 Each configuration's figures come from its sign-off run of r51 on the
 layout that release 1.5.1 rebuilds, with the own checks of those runs,
-unless the row names another run.
+unless the row names another run. Release run r52 rebuilt all three
+layouts byte for byte and repeated every figure.
 
 | Target | Limit | 1.0625 GHz block, r51 | 1.33 GHz grade, r51 | Revision, r51 | Source |
 |---|---|---|---|---|---|
@@ -521,7 +529,7 @@ block and the grade, and 3, 9, 24 and 107 (105's twin) in the revision,
 whose gates' mutants 16 and 92 the command proved equivalent; each is
 analysed in [doc/design_review.rst](doc/design_review.rst) (Mutant
 survivors). Mutant 108 (110 in the revision) survived r50's bench and is
-caught by a case added for it.
+caught by a case added for it (r51 and r52).
 
 ## Building
 
