@@ -51,5 +51,9 @@ its four chains in 834 s, the release run's layouts beside it::
     ci: ci-chain-lp ended after 833 s
     ci: 4 passed, 0 failed, 833 s
 
+On a clean clone of 8b90e72, which records this run and changes only
+documents after 3c83ae5, CI passed alone in 744 s (chains ended after 289,
+363, 662 and 744 s).
+
 Not run: the status fix's metal-only change, which leaves the build and
 runs at commit ebc814c.

@@ -40,7 +40,8 @@ first) gave SIGNOFF PASS for the 1.0625 GHz block, the 1.33 GHz grade and
 the revision, with nothing open; every one of the project's own checks
 passed on all three, and each final DEF matched its hash
 ([runs/r52-release.rst](runs/r52-release.rst)). CI took 13 min 54 s on a
-clean clone of commit 3c83ae5 with the release run beside it. The block now
+clean clone of commit 3c83ae5 with the release run beside it, and 12 min
+24 s alone on a clean clone of 8b90e72, the commit that records r52. The block now
 carries release 1.3's status fix in its own synthesis, so the metal-only
 change on release 1.2's layout leaves the build. The commits after a0654ef
 change no part of any layout.
