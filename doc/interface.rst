@@ -214,10 +214,13 @@ same line numbers. Their skew may be up to 160 words in either direction, and
 must stay under one line period (words of a line plus blanking). A larger skew
 makes a leading link look like a lost line.
 
-A line that one link loses, numbers wrongly or cuts short, and a line pair cut
-by sdi_rst_n, set LINE_ERROR and cost only their own line pair. The next line
-pair that every link delivers whole is sent. OVERFLOW[n] is set only when link
-n's buffer fills while the raster could read it: at a skew beyond the 160
+A line that one link loses, numbers wrongly or cuts short sets LINE_ERROR and
+costs only its own line pair, and the next line pair that every link delivers
+whole is sent. A line pair cut by sdi_rst_n also sets LINE_ERROR. The next line
+pair is sent if every link was still in the cut line at the release. A link
+that had left the cut line takes a word of the next line as its reference, and
+that line is then dropped as described below. OVERFLOW[n] is set only when
+link n's buffer fills while the raster could read it: at a skew beyond the 160
 words, or with THRESHOLD at 0 or 1. When LINK_EN or a reset's release meets
 the links on both sides of a line start, the links that were still in the
 line before count one line start more than the others. That line is dropped
@@ -436,7 +439,7 @@ To change LINE_WORDS with the video running:
 
 #. Write 0 to CTRL.
 #. Write LINE_WORDS_LO and LINE_WORDS_HI, in either order.
-#. Write 1 to CTRL.
+#. Write 1 to CTRL, at least 16 ring_clk cycles after the write of 0.
 
 No line pair is released while LINK_EN is 0, and the round that brings LINK_EN
 back to the core carries both new bytes with it, so every line pair after the

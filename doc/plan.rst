@@ -485,8 +485,9 @@ therefore last long enough for every domain that it flushes to see it.
      - port registers
      - the four ingress FIFOs. Deskew abandons each link's unreleased line and
        waits for two differing line numbers. A line pair being read ends with
-       LINE_ERROR where a flushed link stopped (Deskew), and the next line
-       pair that every link delivers whole is sent with a frame start
+       LINE_ERROR where a flushed link stopped (Deskew), and the first line
+       pair whose line start every link counts after the release (Deskew) is
+       sent with a frame start
      - 21 ns (3 sdi_clk cycles)
    * - core_rst_n
      - deskew, raster, packer, staging control (bank 0 active, no packets

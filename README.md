@@ -30,9 +30,10 @@ and the 1.33 GHz grade's and the revision's layouts of r51 in
 for release 1.3's place ([Changes in release
 1.5.1](#changes-in-release-151)). A line pair that can no longer complete,
 because sdi_rst_n flushed a link or a link cut its line short, now ends as a
-line error without costing the next complete line pair, and a line that one
-link loses, misnumbers or counts alone sets LINE_ERROR instead of OVERFLOW
-on the links that delivered their words. `make signoff
+line error, and the next line pair whose line start every link counts is
+sent. A line that one link loses, misnumbers or counts alone sets
+LINE_ERROR instead of OVERFLOW on the links that delivered their words.
+`make signoff
 SIGNOFF_FLAGS=--release FAST_SIGNOFF_FLAGS=--release
 LP_SIGNOFF_FLAGS=--release` from a clean checkout of it beside the locked
 limits (run r52, 2 h 12 min, with the three layouts built side by side
@@ -167,10 +168,6 @@ Open in release 1.5.1, each inside the specification's limits:
   [runs/r49-deskew-fix-cases.rst](runs/r49-deskew-fix-cases.rst): in the
   lost-line and enable cases only STATUS tells release 1.3 from the fix, and
   the reset case does not count the groups that the cut line pair keeps.
-- The procedure for changing LINE_WORDS (`doc/interface.rst`, Changing
-  LINE_WORDS) clears LINK_EN for about 15 ring_clk cycles, one fewer than
-  the 16 that Registers asks for to restart the stream. The bench's check of
-  the procedure passes; the procedure is not changed in this release.
 
 ## Changes in release 1.5
 
